@@ -1,0 +1,179 @@
+# ============================================================================
+# Makefile : Telluride-PFU implementation flow
+# ============================================================================
+
+LEVEL    ?= pfu_lane
+LEVELS   := pfu_lane pfu_center pfu_top
+BUILD    ?= build
+RTL_DIR  ?= rtl
+SDC_DIR  ?= constraints
+FLOW     := flow
+OPENROAD ?= openroad
+YOSYS    ?= yosys
+STAMP    := $(FLOW)/lib/stamp.sh
+
+export FLOW_DIR        := $(FLOW)
+export BUILD_ROOT      := $(BUILD)
+export SDC_DIR
+export TMPDIR          := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
+COMMON    := $(FLOW)/lib/platform.tcl $(FLOW)/lib/outline.tcl $(FLOW)/lib/setup.tcl \
+             $(FLOW)/lib/procs.tcl $(FLOW)/lib/utilization.tcl
+
+.PHONY: all synth floorplan pdn gpl place views check utilization ci FORCE
+.DELETE_ON_ERROR:
+
+all: pfu_top-place
+
+synth floorplan pdn gpl place views check utilization:
+	$(MAKE) $(LEVEL)-$@
+
+# ----------------------------------------------------------------------------
+# Tool runs
+# ----------------------------------------------------------------------------
+
+# $(call run_openroad,LEVEL,STAGE,SCRIPT[,VARIABLES])
+define run_openroad
+	@mkdir -p $(BUILD)/$(1)
+	@echo "openroad $(1) $(2)"
+	@start=$$(date +%s); \
+	$(4) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) -no_init -exit $(3) \
+	  > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+	echo "$(1),$(2),$$(( $$(date +%s) - start ))" >> $(BUILD)/times.csv
+endef
+
+define run_yosys
+	@mkdir -p $(BUILD)/$(1)
+	@echo "yosys $(1) synth"
+	@start=$$(date +%s); \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_FILES)" \
+	  $(YOSYS) -q -l $(BUILD)/$(1)/synth.log -c $(FLOW)/synth.tcl \
+	  > /dev/null 2>&1 || { tail -n 30 $(BUILD)/$(1)/synth.log; exit 1; }; \
+	echo "$(1),synth,$$(( $$(date +%s) - start ))" >> $(BUILD)/times.csv
+endef
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# Each stage reruns only when the hash of its inputs changes, because the
+# checkout is laid anew while build/ is kept.
+define level_rules
+$(1)_DIR      := $(BUILD)/$(1)
+$(1)_SDC      := $(SDC_DIR)/$(1)_func.sdc
+$(1)_SETTINGS := $(COMMON) $(FLOW)/$(1)/settings.tcl
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gpl $(1)-place $(1)-check $(1)-utilization $(1)-clean
+$(1)-synth:     $$($(1)_DIR)/synth.v
+$(1)-floorplan: $$($(1)_DIR)/floorplan.odb
+$(1)-pdn:       $$($(1)_DIR)/pdn.odb
+$(1)-gpl:       $$($(1)_DIR)/gpl.odb
+$(1)-place:     $$($(1)_DIR)/place.odb
+
+$$($(1)_DIR)/synth.stamp: FORCE
+	@$(STAMP) $$@ $(RTL_FILES) $(FLOW)/synth.tcl $(FLOW)/lib/platform.tcl \
+	  "$(FLOW)/$(1)/settings.tcl#Synthesis"
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.stamp
+	$$(call run_yosys,$(1))
+
+$$($(1)_DIR)/floorplan.stamp: $$($(1)_DIR)/synth.v $$($(1)_VIEWS) FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/synth.v $$($(1)_VIEWS) $$($(1)_SDC) $$($(1)_SETTINGS) \
+	  $(FLOW)/$(1)/floorplan.tcl
+$$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.stamp
+	$$(call run_openroad,$(1),floorplan,$(FLOW)/$(1)/floorplan.tcl)
+
+$$($(1)_DIR)/pdn.stamp: $$($(1)_DIR)/floorplan.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/floorplan.odb $$($(1)_SDC) $$($(1)_SETTINGS) $(FLOW)/$(1)/pdn.tcl
+$$($(1)_DIR)/pdn.odb: $$($(1)_DIR)/pdn.stamp
+	$$(call run_openroad,$(1),pdn,$(FLOW)/$(1)/pdn.tcl)
+
+$$($(1)_DIR)/gpl.stamp: $$($(1)_DIR)/pdn.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/pdn.odb $$($(1)_SDC) $$($(1)_SETTINGS) $(FLOW)/lib/gpl.tcl
+$$($(1)_DIR)/gpl.odb: $$($(1)_DIR)/gpl.stamp
+	$$(call run_openroad,$(1),gpl,$(FLOW)/lib/gpl.tcl)
+
+$$($(1)_DIR)/place.stamp: $$($(1)_DIR)/gpl.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/gpl.odb $$($(1)_SDC) $$($(1)_SETTINGS) $(FLOW)/$(1)/place.tcl
+$$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.stamp
+	$$(call run_openroad,$(1),place,$(FLOW)/$(1)/place.tcl)
+
+# Checks that CI holds the placed level to
+$(1)-check: $$($(1)_DIR)/gpl.odb
+	$$(call run_openroad,$(1),check,$(FLOW)/lib/checks.tcl,STAGE_DB=$$($(1)_DIR)/gpl.odb)
+	@grep -h "^FLW-CHECK" $$($(1)_DIR)/check.log
+
+# Standard-cell area over the row area left by macros and halos
+$(1)-utilization: $$($(1)_DIR)/place.odb
+	@UTILIZATION_DB=$$< $(OPENROAD) -no_init -exit $(FLOW)/lib/utilization.tcl 2>&1 | grep utilization_pct
+
+$(1)-clean:
+	rm -rf $$($(1)_DIR)
+endef
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# One corner per session, because with both loaded the fast view takes the
+# slow clock-to-output.
+define view_rules
+$(1)_VIEW_FILES := $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib
+
+.PHONY: $(1)-views
+$(1)-views: $$($(1)_VIEW_FILES)
+
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/place.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(SDC_DIR)/$(1)_func.sdc $(COMMON) $(FLOW)/lib/views.tcl
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
+	$$(call run_openroad,$(1),views_slow,$(FLOW)/lib/views.tcl,CORNER=slow)
+$(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/$(1).lef
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/$(1).lef
+	$$(call run_openroad,$(1),views_fast,$(FLOW)/lib/views.tcl,CORNER=fast)
+endef
+
+$(foreach partition,pfu_lane pfu_center,$(eval $(call view_rules,$(partition))))
+
+pfu_top_VIEWS := $(pfu_lane_VIEW_FILES) $(pfu_center_VIEW_FILES)
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# The lane runs through placement, where the spares are added, so that the
+# floorplan check sees them. The center and the top are held to their
+# constraints on their synthesized netlists, the top without partition views.
+SIGNOFF    ?= signoff
+CI_OUT     := $(BUILD)/signoff
+NO_VIEWS   := $(BUILD)/no_views
+
+.PHONY: ci ci-bench ci-early check-floorplan check-floorplan-bad
+
+ci: ci-bench pfu_lane-check check-floorplan check-floorplan-bad ci-early
+
+ci-bench:
+	$(SIGNOFF) run signoff/pfu_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci-bench
+
+ci-early: pfu_lane-place pfu_center-synth pfu_top-synth
+	@mkdir -p $(NO_VIEWS)
+	$(SIGNOFF) run signoff/pfu_lane.toml --early $(BUILD)/pfu_lane/place.odb -j 4 --out $(CI_OUT)/ci-early-lane
+	$(SIGNOFF) run signoff/pfu_center.toml --early $(BUILD)/pfu_center/synth.v -j 4 --out $(CI_OUT)/ci-early-center
+	$(SIGNOFF) run signoff/pfu_top.toml -D views=$(NO_VIEWS) --early $(BUILD)/pfu_top/synth.v -j 4 --out $(CI_OUT)/ci-early-top
+
+# Floorplan and scan targets of the placed level
+check-floorplan: $(BUILD)/$(LEVEL)/place.odb
+	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD)/$(LEVEL) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The same check on a copy with a tile turned R90 must fail
+check-floorplan-bad: $(BUILD)/$(LEVEL)/place.odb
+	@if CHECK_BREAK=macro_r90 LEVEL=$(LEVEL) BUILD_DIR=$(BUILD)/$(LEVEL) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/$(LEVEL)/check_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a rotated macro"; exit 1; \
+	else \
+	  grep -h "^FAIL" $(BUILD)/$(LEVEL)/check_bad.log; echo "check-floorplan-bad: failed as it must"; \
+	fi
+
+FORCE:

@@ -1,0 +1,84 @@
+# ============================================================================
+# floorplan.tcl : pfu_top outline, partitions, memories, pins and M7 bands
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib/setup.tcl
+
+read_verilog $build_dir/synth.v
+link_design pfu_top
+read_sdc_strict [sdc_file]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $top_width $top_height] \
+  -core_area [list $core_margin $core_margin [expr {$top_width - $core_margin}] \
+                [expr {$top_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Every lane turns its list edge to the center and its record edge to the
+# north or south channel
+place_macro_at [[block] findInst u_lane0] $lane_x_west $lane_y_north R0
+place_macro_at [[block] findInst u_lane1] $lane_x_east $lane_y_north MY
+place_macro_at [[block] findInst u_lane2] $lane_x_west $lane_y_south MX
+place_macro_at [[block] findInst u_lane3] $lane_x_east $lane_y_south R180
+place_macro_at [lindex [insts_of_master pfu_center] 0] $center_x $center_y R0
+
+# ----------------------------------------------------------------------------
+# Histogram memories
+# ----------------------------------------------------------------------------
+
+# Both banks stand against the east edge with their pins facing the
+# read-modify-write logic in the east column
+set banks [insts_of_master fakeregfile_128x64]
+set bank_width  [um [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
+set bank_x [snap [expr {$top_width - $core_margin - [lindex $macro_halo 0] - $bank_width}] [site_width]]
+set bank_y [snap [expr {($top_height - $hist_gap) / 2 - $bank_height}] [row_height]]
+place_macro_at [lindex $banks 0] $bank_x $bank_y R0
+place_macro_at [lindex $banks 1] $bank_x [snap [expr {$bank_y + $bank_height + $hist_gap}] [row_height]] R0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set column_east [expr {$lane_x_east + $lane_width}]
+
+place_pin_row [concat [port_names pix_*] [port_names hm_*]] $pin_layer_ew west \
+  2.0 [expr {$top_height - 2.0}]
+place_pin_row [port_names lbl_*] $pin_layer_ew east \
+  [expr {$top_height / 2 - 20.0}] [expr {$top_height / 2 + 20.0}]
+place_pin_row [port_names reg_*] $pin_layer_ns north \
+  [expr {$column_east + 0.5}] [expr {$top_width - 1.0}]
+set test_pins [concat [port_names clk] [port_names rst_n] [port_names reg_clk] \
+  [port_names reg_rst_n] [port_names scan_*] [port_names test_mode]]
+place_pin_row $test_pins $pin_layer_ns south \
+  [expr {$center_x - 20.0}] [expr {$center_x + $center_width + 20.0}]
+
+# ----------------------------------------------------------------------------
+# SoC tracks on M7
+# ----------------------------------------------------------------------------
+
+set m7 [[[block] getTech] findLayer M7]
+for {set x 0.0} {$x < $top_width} {set x [expr {$x + $soc_band_pitch}]} {
+  set band_end [expr {min($x + $soc_band_width, $top_width)}]
+  odb::dbObstruction_create [block] $m7 [dbu $x] 0 [dbu $band_end] [dbu $top_height]
+}
+
+# ----------------------------------------------------------------------------
+# Taps and scan flops
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+swap_scan_flops
+
+report_stage floorplan
+save_stage floorplan

@@ -1,0 +1,65 @@
+# Telluride-PFU
+
+Telluride-PFU is the panoptic fusion unit of an automotive segmentation NPU, built in ASAP7 for 900 MHz. For each frame of one of eight cameras it finds the object centers in the NPU's center heatmap (7x7 maximum filter, 32 strongest peaks), gives every pixel its argmax class and, for thing classes, the instance of the center nearest its offset vote, and counts the votes into an instance-by-class histogram whose majority per instance follows the frame's labels as an eight-beat trailer. Pixels enter at one per cycle on a 256-bit AXI4-Stream, heatmap scores on a 64-bit stream, and 16-bit labels leave four per beat on a 64-bit stream.
+
+The unit is three hardened levels: the top `pfu_top` (stream ingress, registers, merge, histogram in two `fakeregfile_128x64`, majority, egress), one center partition `pfu_center` (six `fakeram_256x64` line buffers, peak sort) and four copies of the lane partition `pfu_lane` (two `fakeram7_64x256` tiles each, eight squared-distance units), placed R0, MY, MX and R180 around the center.
+
+<img src="runs/pfu_top-place.png" width="560" alt="pfu_top placed: four lanes around the tall center, ingress column west, histogram and egress column east">
+
+*`pfu_top` after placement (403.92 x 201.96 um), run top-final of runs/runs.csv.*
+
+## Status
+
+The trial netlist stage is closed: the RTL is complete at full size, the testbench passes on it, and every level is synthesized and placed on its designed floorplan with setup met at SS. Nothing is routed yet, so the design is **not signed off**. No whole `signoff run` has been made at any level; every check that needs a routed database is listed in `signoff/pending`.
+
+Figures below come from commit `COMMIT_OF_FIGURES` (the commit before the one that wrote this table), from the runs named in the last column. Placement timing is at SS (0.63 V, 100 C) in the func mode with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty, ideal clocks and placement parasitics. Figures that depend on the memories rest on their typical-only views and are estimates.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Main clock at SS, setup | 1.111 ns, WNS >= 0 at sign-off | placed: lane +70.0 ps, center +83.9 ps, top +0.4 ps (estimate) | lane-final, center-final, top-final (placement) |
+| Hold at FF | >= 0 | not run (SS ideal-clock hold: lane +2.1, center +0.1, top -4.6 ps) | same |
+| Throughput | >= 0.99 pixels per cycle | 1.0000 at the pixel port | bench run `test=workload` |
+| SLVT share | <= 28% of cells | 0% at every level | synth-counts |
+| Utilization | lanes 54%, center 52% | lane 54.1%, center 52.1% | lane-final, center-final |
+| Outline | 2:1 rectangle | 403.92 x 201.96 um | top-final |
+| Channels | <= 12 um | 11.88 um | top-final |
+| Cells (synthesized) | lane 20,000, center 20,000, top 10,000 (estimates) | lane 22,684, center 24,610, top 16,078 | synth-counts |
+| Spare cells | 3% of cell area, a spare within 25 um of every flop | lane 3.5%, center 3.8%, top 4.7%; worst distance 19 to 20 um | lane-final, center-final, top-final |
+| Routing layers | partitions M1 to M6, top to M7, a third of M7 reserved | set in the flow; 33.4% of the M7 tracks blocked | top-final (not routed) |
+| Static IR drop | 1% per partition, 2% top | not run | |
+| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 85.0%, lane 100% and 85.0% | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `signoff --only coverage` |
+
+The synthesized total is 131,424 cells against the plan's 110,000: the lanes are 13% above their estimate, the center 23% above and the top's own logic 61% above. The four 704-bit list copies of the center and the majority registers of the top are the main reasons. `NUM_DU` stays at 8, which is nearest to 20,000 cells a lane (4 gives 13,685) and is the only value that runs at one pixel per cycle.
+
+Open, in the order they will be worked: clock trees, routing, GDS and the whole sign-off run of each level; hold at FF; IR drop; the partitions' typical-corner views for the top's whole run; the scan shift simulation through every chain; the four-state reset check; flat timing across the hierarchy; the B0 respin. The two thinnest setup paths at the top (+0.4 ps) are the camera IDs of both input streams, used before their first register in `top_ingress` and `top_list`.
+
+## Use
+
+The tools are those installed on the machine: Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Python 3, and the project's sign-off command `signoff`, which the project needs and does not contain. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
+
+The test command, which CI runs on a clean checkout, is
+
+```
+make ci
+```
+
+It runs `signoff run signoff/pfu_top.toml --only lock,design,bench,mutants`, the lane flow from synthesis through placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check `scripts/check_floorplan.tcl` and its failing run on a copy with a rotated macro, and `signoff run --early` on every level (the lane on its placed database, the center and the top on their synthesized netlists).
+
+Other targets: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-views` (partitions), `-utilization`, and `make all` for the top through placement. Stages rerun only when the content of their inputs changes. `build/` holds every result.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `sim/` | simulation models of the three memories and the clock-gate cell |
+| `tb/` | self-checking top-level testbench |
+| `model/` | executable reference model |
+| `tests/cases/` | generated test cases with their generator `gen_cases.py` |
+| `constraints/` | SDC by level and mode (func, shift) |
+| `flow/` | synthesis script and Tcl flow library, with settings, floorplan, power-grid and placement files per level |
+| `scripts/` | the project's own checks |
+| `signoff/`, `design.json`, `designs/` | sign-off configuration, the specification's locked limits, open items |
+| `doc/` | specification, interface and design review |
+| `runs/` | table of runs, run records, layout pictures |
