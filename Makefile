@@ -65,7 +65,7 @@ $(1)_DIR      := $(BUILD)/$(1)
 $(1)_SDC      := $(SDC_DIR)/$(1)_func.sdc
 $(1)_SETTINGS := $(COMMON) $(FLOW)/$(1)/settings.tcl
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gpl $(1)-place $(1)-check $(1)-utilization $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gpl $(1)-place $(1)-check $(1)-utilization $(1)-congestion $(1)-clean
 $(1)-synth:     $$($(1)_DIR)/synth.v
 $(1)-floorplan: $$($(1)_DIR)/floorplan.odb
 $(1)-pdn:       $$($(1)_DIR)/pdn.odb
@@ -107,6 +107,10 @@ $(1)-check: $$($(1)_DIR)/gpl.odb
 # Standard-cell area over the row area left by macros and halos
 $(1)-utilization: $$($(1)_DIR)/place.odb
 	@UTILIZATION_DB=$$< $(OPENROAD) -no_init -exit $(FLOW)/lib/utilization.tcl 2>&1 | grep utilization_pct
+
+# Congestion map of the placement, from a global route that is not saved
+$(1)-congestion: $$($(1)_DIR)/place.odb
+	$$(call run_openroad,$(1),congestion,$(FLOW)/lib/congestion.tcl)
 
 $(1)-clean:
 	rm -rf $$($(1)_DIR)
@@ -152,7 +156,7 @@ NO_VIEWS   := $(BUILD)/no_views
 
 .PHONY: ci ci-bench ci-early check-floorplan check-floorplan-bad
 
-ci: ci-bench pfu_lane-check check-floorplan check-floorplan-bad ci-early
+ci: ci-bench check-reset check-reset-bad pfu_lane-check check-floorplan check-floorplan-bad ci-early
 
 ci-bench:
 	$(SIGNOFF) run signoff/pfu_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci-bench
@@ -174,6 +178,45 @@ check-floorplan-bad: $(BUILD)/$(LEVEL)/place.odb
 	  echo "check-floorplan-bad: the check passed a rotated macro"; exit 1; \
 	else \
 	  grep -h "^FAIL" $(BUILD)/$(LEVEL)/check_bad.log; echo "check-floorplan-bad: failed as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Reset check
+# ----------------------------------------------------------------------------
+
+.PHONY: check-reset check-reset-bad
+
+# No control output of pfu_top may be unknown after reset
+check-reset:
+	RESET_CHECK_DIR=$(BUILD)/reset_check scripts/reset_check.sh
+
+# The same check on a copy without the lbl_tvalid reset must fail on that output
+check-reset-bad:
+	@if RESET_CHECK_BREAK=1 RESET_CHECK_DIR=$(BUILD)/reset_check scripts/reset_check.sh > /dev/null 2>&1; then \
+	  echo "check-reset-bad: the check passed without the lbl_tvalid reset"; exit 1; \
+	fi
+	@tail -n 1 $(BUILD)/reset_check/reset_check_break.log | grep -qx "RESET CHECK FAIL" \
+	  && grep -h "^X lbl_tvalid" $(BUILD)/reset_check/reset_check_break.log \
+	  || { echo "check-reset-bad: the check did not fail on lbl_tvalid"; exit 1; }
+	@echo "check-reset-bad: failed as it must"
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-shift scan-shift-bad
+
+# Scan shift simulation of the placed level's own chains
+scan-shift: $(BUILD)/$(LEVEL)/place.odb
+	scripts/scan_shift.sh $(LEVEL)
+
+# The same check on a copy with two scan inputs swapped must fail
+scan-shift-bad: $(BUILD)/$(LEVEL)/place.odb
+	@mkdir -p $(BUILD)/scan/$(LEVEL)
+	@if SCAN_SHIFT_BREAK=1 scripts/scan_shift.sh $(LEVEL) > $(BUILD)/scan/$(LEVEL)/shift_bad.log 2>&1; then \
+	  echo "scan-shift-bad: the check passed a broken chain"; exit 1; \
+	else \
+	  grep -h "^FAIL" $(BUILD)/scan/$(LEVEL)/shift_bad.log; echo "scan-shift-bad: failed as it must"; \
 	fi
 
 FORCE:

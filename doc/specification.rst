@@ -560,6 +560,29 @@ column and the wider east column at the first placement. The first estimate
 takes 110,000 cells at 0.18 um² plus 8% (21,384 um²) and 17,224 um² of macros,
 which fill 48% of the 80,000 um² die.
 
+The first placement replaced these estimates. The measured figures below come
+from the placement records of each level (runs lane-final, center-final and
+top-final), with scan flops, spares and repair buffers in place.
+
+==========  ===============  ===============  ==================  ==============
+Level       Synthesized      Cell area (um²)  Utilization         Outline (um)
+            cells
+==========  ===============  ===============  ==================  ==============
+lane        22,684           3,836            54.1% (target 54%)  132.192 x 83.16
+center      24,610           4,766            52.1% (target 52%)  84.348 x 178.2
+top         16,078 own       3,236            16.7% (no target)   403.92 x 201.96
+==========  ===============  ===============  ==================  ==============
+
+The lane came out narrower and 1.16 um taller than the estimate, because its
+cells are denser than 0.18 um² on average and its height is chosen so that
+its list pins and the center's fall on common M4 tracks. The center is wider
+than the estimate by 12 um, because its four 704-bit list copies and the
+sort's comparators take more area than 20,000 average cells. The die
+follows from them as 2 x 132.192 + 84.348 + 2 x 11.88 + 12.96 + 18.47 =
+403.92 um in width and 2 x 83.16 + 3 x 11.88 = 201.96 um in height, a 2:1
+rectangle with 11.88 um channels. The clock tree will add about one point of
+utilization in each partition, and the outline is to be fixed at RTL freeze.
+
 6.2  Arrangement
 ----------------
 

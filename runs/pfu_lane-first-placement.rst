@@ -111,6 +111,22 @@ The table below compares the placements.
 The 33 um spare grid of section 3 ran on the final outline before the gap
 clusters were added.
 
+The congestion map below comes from a global route of the final placement
+(``make pfu_lane-congestion``), which is not saved. The route ends with no
+overflow, M2 at 46.6% and M3 at 31.3% of their resources. The hottest spots
+are along the lower edges of the two tiles, where the 256-bit read data of
+each tile turns into the tile logic, and in the channel between the tiles.
+They are the places to watch once the clock tree and hold buffers are in.
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2      190149     88586    46.59%      0
+   M3      267797     83781    31.29%      0
+   M4      206713     55441    26.82%      0
+
+.. image:: pfu_lane-congestion.png
+
 7. B0 readiness
 ---------------
 

@@ -112,6 +112,26 @@ The global router needed 17 extra iterations and ended with no overflow. It
 used 0.6% of the M7 resources that the bands leave, so the SoC's third of M7
 stays free.
 
+The congestion map below comes from a global route of the final placement
+(``make pfu_top-congestion``), which is not saved. The partitions block their
+own area, so the map shows only the channels and columns, which route with no
+overflow. The north and south channels, the mid channels and the strip of the
+east column beside the histogram memories are the fullest places, as the
+record bus, the lane results and the list wiring meet there. M4 carries most
+of the demand (42% of the resources left by the partitions).
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2      592567     202812   34.23%      0
+   M3      759874     165858   21.83%      0
+   M4      586823     248321   42.32%      0
+   M5      566855      59475   10.49%      0
+   M6      372258     104115   27.97%      0
+   M7      231904       1353    0.58%      0
+
+.. image:: pfu_top-congestion.png
+
 5. B0 readiness
 ---------------
 

@@ -29,10 +29,12 @@ Figures below come from commit `COMMIT_OF_FIGURES` (the commit before the one th
 | Static IR drop | 1% per partition, 2% top | not run | |
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 85.0%, lane 100% and 85.0% | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `signoff --only coverage` |
+| Scan | every flop on a chain, at most 1,000 a chain | every non-spare flop on a chain, longest 785; shift passes on all 24 chains of the three levels | runs/scan-shift.rst |
+| Reset, four-state | no control output unknown after reset | none unknown over 419 `clk` cycles | `make check-reset` |
 
 The synthesized total is 131,424 cells against the plan's 110,000: the lanes are 13% above their estimate, the center 23% above and the top's own logic 61% above. The four 704-bit list copies of the center and the majority registers of the top are the main reasons. `NUM_DU` stays at 8, which is nearest to 20,000 cells a lane (4 gives 13,685) and is the only value that runs at one pixel per cycle.
 
-Open, in the order they will be worked: clock trees, routing, GDS and the whole sign-off run of each level; hold at FF; IR drop; the partitions' typical-corner views for the top's whole run; the scan shift simulation through every chain; the four-state reset check; flat timing across the hierarchy; the B0 respin. The two thinnest setup paths at the top (+0.4 ps) are the camera IDs of both input streams, used before their first register in `top_ingress` and `top_list`.
+Open, in the order they will be worked: clock trees, routing, GDS and the whole sign-off run of each level; hold at FF; IR drop; the partitions' typical-corner views for the top's whole run; the scan shift through the partitions' chains from the top; flat timing across the hierarchy; the B0 respin. The two thinnest setup paths at the top (+0.4 ps) are the camera IDs of both input streams, used before their first register in `top_ingress` and `top_list`.
 
 ## Use
 
@@ -44,9 +46,9 @@ The test command, which CI runs on a clean checkout, is
 make ci
 ```
 
-It runs `signoff run signoff/pfu_top.toml --only lock,design,bench,mutants`, the lane flow from synthesis through placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check `scripts/check_floorplan.tcl` and its failing run on a copy with a rotated macro, and `signoff run --early` on every level (the lane on its placed database, the center and the top on their synthesized netlists).
+It runs `signoff run signoff/pfu_top.toml --only lock,design,bench,mutants`, the four-state reset check of `pfu_top` in Icarus (`scripts/reset_check.sh`) and its failing run on a copy without one output's reset, the lane flow from synthesis through placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check `scripts/check_floorplan.tcl` and its failing run on a copy with a rotated macro, and `signoff run --early` on every level (the lane on its placed database, the center and the top on their synthesized netlists).
 
-Other targets: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-views` (partitions), `-utilization`, and `make all` for the top through placement. Stages rerun only when the content of their inputs changes. `build/` holds every result.
+Other targets: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-views` (partitions), `-utilization`, `-congestion` (a map from a global route of the placement), and `make all` for the top through placement. Stages rerun only when the content of their inputs changes. `build/` holds every result.
 
 ## Contents
 
