@@ -84,7 +84,30 @@ overflow. The line-buffer
 channel and the list bands are the places to watch once the clock tree and
 hold buffers are in.
 
-4. Not checked
+4. Congestion
+-------------
+
+The congestion map below comes from a global route of the final placement
+(``make pfu_center-congestion``), which is not saved. The route ends with no
+overflow, but the center is the most crowded level: M3 is at 60.7% and M2 at
+50.9% of their resources. The darkest region is the middle of the channel
+between the two memory columns, where the six line-buffer outputs meet the
+seven-row window and the peak logic, and the bands of the list copies along
+the west and east edges come next. This is the first place to widen if
+detailed routing of the center does not close.
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2      258534     131647   50.92%      0
+   M3      370673     225103   60.73%      0
+   M4      280513     122214   43.57%      0
+   M5      315689     145975   46.24%      0
+   M6      240652     110501   45.92%      0
+
+.. image:: pfu_center-congestion.png
+
+5. Not checked
 --------------
 
 Timing is at SS with ideal clocks and placement parasitics. Hold was not

@@ -10,9 +10,9 @@ The unit is three hardened levels: the top `pfu_top` (stream ingress, registers,
 
 ## Status
 
-The trial netlist stage is closed: the RTL is complete at full size, the testbench passes on it, and every level is synthesized and placed on its designed floorplan with setup met at SS. Nothing is routed yet, so the design is **not signed off**. No whole `signoff run` has been made at any level; every check that needs a routed database is listed in `signoff/pending`.
+The trial netlist stage is closed: the RTL is complete at full size, the testbench passes on it, and every level is synthesized and placed on its designed floorplan with setup met at SS. Nothing is routed yet, so the design is **not signed off**. A whole `signoff run` has been tried only on the lane, where design, bench, coverage, mutants and size passed and every check of the final layout could not run for want of a routed database. Those checks are listed in `signoff/pending` at every level.
 
-Figures below come from commit `COMMIT_OF_FIGURES` (the commit before the one that wrote this table), from the runs named in the last column. Placement timing is at SS (0.63 V, 100 C) in the func mode with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty, ideal clocks and placement parasitics. Figures that depend on the memories rest on their typical-only views and are estimates.
+Figures below come from commit `cef256f`, from the runs named in the last column. Placement timing is at SS (0.63 V, 100 C) in the func mode with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty, ideal clocks and placement parasitics. Figures that depend on the memories rest on their typical-only views and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
