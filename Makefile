@@ -144,6 +144,22 @@ pfu_top_VIEWS := $(pfu_lane_VIEW_FILES) $(pfu_center_VIEW_FILES)
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# Clock tree of the partitions
+# ----------------------------------------------------------------------------
+
+define cts_rules
+.PHONY: $(1)-cts
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(SDC_DIR)/$(1)_func.sdc $(COMMON) $(FLOW)/$(1)/settings.tcl $(FLOW)/lib/clock.tcl $(FLOW)/$(1)/clock.tcl
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$(call run_openroad,$(1),cts,$(FLOW)/$(1)/clock.tcl)
+endef
+
+$(foreach partition,pfu_lane pfu_center,$(eval $(call cts_rules,$(partition))))
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 

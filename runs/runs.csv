@@ -16,3 +16,8 @@ top-ripple-adders,pfu_top,gpl,403.92x201.96,-156.6,-2142.5,-8.7,,not routed,3054
 top-ripple-adders,pfu_top,place,403.92x201.96,0.5,0,-8.7,0,not routed,3229.6,16.6,pfu_top-first-placement.rst
 top-final,pfu_top,gpl,403.92x201.96,-76.8,-35792.7,-4.5,,not routed,3057.2,15.8,pfu_top-first-placement.rst
 top-final,pfu_top,place,403.92x201.96,0.4,0,-4.6,0,not routed,3235.6,16.7,pfu_top-first-placement.rst
+lane-dummy-load,pfu_lane,cts failed (CTS-0118),132.192x83.16,,,,,not routed,,,pfu_lane-clock-tree.rst
+lane-clock-tree,pfu_lane,tree,132.192x83.16,50.5,0,-45.5,,not routed,3907.3,54.7,pfu_lane-clock-tree.rst
+lane-clock-tree,pfu_lane,cts,132.192x83.16,50.5,0,6.0,not read,not routed,4071.4,57.0,pfu_lane-clock-tree.rst
+center-clock-tree,pfu_center,tree,84.348x178.2,55.3,0,-59.2,,not routed,4835.0,52.8,pfu_center-clock-tree.rst
+center-clock-tree,pfu_center,cts,84.348x178.2,55.3,0,5.8,not read,not routed,4879.9,53.3,pfu_center-clock-tree.rst

@@ -1,0 +1,240 @@
+# ============================================================================
+# clock.tcl : partition clock tree and timing repair
+# ============================================================================
+
+set flow_dir  $::env(FLOW_DIR)
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+
+source $flow_dir/lib/platform.tcl
+source $flow_dir/lib/procs.tcl
+source $flow_dir/lib/outline.tcl
+source $flow_dir/$level/settings.tcl
+
+set_thread_count 4
+suppress_message STA 1212
+suppress_message STA 1140
+
+# ----------------------------------------------------------------------------
+# Clock pin figures
+# ----------------------------------------------------------------------------
+
+# Late arrivals are read at SS and early ones at FF, which are the corners
+# that bound them. Slew is read at TT, where its limit applies. Offsets count
+# from the given means, or from the pins' own.
+proc clock_pin_figures {pins {means {}}} {
+  set typical [sta::find_scene typ]
+  set late {}
+  set early {}
+  set slew_worst 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "-INF"} {
+      continue
+    }
+    lappend late $arrival
+    lappend early [get_property $pin arrival_min_rise]
+    set vertex [lindex [$pin vertices] 0]
+    set slew [$vertex slew_scenes_string rise [list $typical] max 0 3]
+    set slew_worst [expr {max($slew_worst, $slew)}]
+  }
+  set late_mean  [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  set early_mean [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+  set late_reference $late_mean
+  set early_reference $early_mean
+  if {[llength $means] == 2} {
+    lassign $means late_reference early_reference
+  }
+  set late_off 0.0
+  set early_off 0.0
+  foreach a $late b $early {
+    set late_off  [expr {max($late_off, abs($a - $late_reference))}]
+    set early_off [expr {max($early_off, abs($b - $early_reference))}]
+  }
+  return [list sinks [llength $late] \
+    latency_ss_mean_ps [format %.1f $late_mean] \
+    latency_ss_range_ps [format %.1f [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]] \
+    latency_ff_mean_ps [format %.1f $early_mean] \
+    latency_ff_range_ps [format %.1f [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]] \
+    off_mean_ss_ps [format %.1f $late_off] \
+    off_mean_ff_ps [format %.1f $early_off] \
+    slew_tt_max_ps [format %.1f $slew_worst]]
+}
+
+# Registers that a port reaches or that reach a port, scan aside
+proc port_register_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_en|scan_in.*|test_mode)$} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    lappend registers [get_full_name [[get_property $path endpoint] instance]]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    lappend registers [get_full_name [[get_property $path startpoint] instance]]
+  }
+  set pins {}
+  foreach name [lsort -unique $registers] {
+    set clock_pin [sta::find_pin $name/CLK]
+    if {$clock_pin ne "NULL" && $clock_pin ne ""} {
+      lappend pins $clock_pin
+    }
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at FF in one session. TT is loaded only for
+# the clock-pin slew limit.
+read_db $build_dir/place.odb
+define_corners slow fast typ
+foreach corner {slow fast typ} {
+  foreach lib [cell_libs $corner $place_vt] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner [macro_lib $macro]
+  }
+}
+read_sdc_strict [sdc_file]
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
+
+set cells_before [llength [[block] getInsts]]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The builder would put the memories on a macro tree of their own, clocked
+# well ahead of the flops. Their clock pins leave the root here and go onto
+# the nearest register leaf once the tree stands.
+set memory_pins {}
+foreach macro $macros {
+  foreach memory [insts_of_master $macro] {
+    set iterm [$memory findITerm clk]
+    lappend memory_pins $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -apply_ndr root_only -repair_clock_nets -dont_use_dummy_load
+
+# Memory clocks
+foreach {iterm root} $memory_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best_net "NULL"
+  set best_distance 1e12
+  foreach inst [[block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set leaf 0
+    foreach sink [$net getITerms] {
+      if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+        set leaf 1
+        break
+      }
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {!$leaf || $distance >= $best_distance} {
+      continue
+    }
+
+    # A leaf behind a clock gate looks the same, so only leaves whose chain
+    # of buffers climbs back to the memory's own net are taken
+    set upstream [[$inst findITerm A] getNet]
+    for {set depth 0} {$depth < 20 && $upstream ne $root} {incr depth} {
+      set driver "NULL"
+      foreach pin [$upstream getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [[$pin getInst] findITerm A]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set upstream [$driver getNet]
+    }
+    if {$upstream eq $root} {
+      set best_distance $distance
+      set best_net $net
+    }
+  }
+  $iterm connect $best_net
+  utl::info FLW 21 "[[$iterm getInst] getName]/clk on [$best_net getName], [format %.1f [um $best_distance]] um away"
+}
+
+# Port budgets count from the mean register arrival, so the constraints are
+# read again once the tree gives one
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc_strict [sdc_file]
+
+detailed_placement
+estimate_parasitics -placement
+report_stage tree
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -skip_last_gasp
+detailed_placement
+estimate_parasitics -placement
+
+# Hold keeps 6 ps in hand because flat timing at the top reads a block's hold
+# a few ps worse than the block alone
+repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage cts
+append_summary cts [list cells_added [expr {[llength [[block] getInsts]] - $cells_before}]]
+foreach {corner delay} {slow max fast min typ min slow min} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+  append_summary cts [list ${delay}_slack_${corner}_ps [format %.1f [get_property $path slack]]]
+}
+
+set flop_pins [get_pins -of_objects [get_cells * -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+set flop_figures [clock_pin_figures $flop_pins]
+append_summary cts $flop_figures
+
+set register_means [list [dict get $flop_figures latency_ss_mean_ps] [dict get $flop_figures latency_ff_mean_ps]]
+set memory_pins [get_pins -of_objects [get_cells * -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+foreach {prefix pins} [list port_ [port_register_clock_pins] memory_ $memory_pins] {
+  foreach {name value} [clock_pin_figures $pins $register_means] {
+    append_summary cts [list $prefix$name $value]
+  }
+}
+save_stage cts
+
+set report $build_dir/reports/cts.clock.rpt
+file delete $report
+foreach corner {slow fast typ} {
+  report_clock_latency -scenes $corner -digits 1 >> $report
+  report_clock_skew -setup -scenes $corner -digits 1 >> $report
+  report_clock_skew -hold -scenes $corner -digits 1 >> $report
+}
+report_clock_min_period >> $report

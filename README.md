@@ -17,7 +17,8 @@ Figures below come from commit `cef256f`, from the runs named in the last column
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Main clock at SS, setup | 1.111 ns, WNS >= 0 at sign-off | placed: lane +70.0 ps, center +83.9 ps, top +0.4 ps (estimate) | lane-final, center-final, top-final (placement) |
-| Hold at FF | >= 0 | not run (SS ideal-clock hold: lane +2.1, center +0.1, top -4.6 ps) | same |
+| Hold at FF | >= 0 | after the partitions' clock trees: lane +6.0 ps, center +5.8 ps (estimate, placement parasitics); top not run | lane-clock-tree, center-clock-tree |
+| Clock trees | slew <= 60 ps at TT, port registers within 30 ps of the mean | lane 51.1 ps and 20.5 ps, center 52.1 ps and 24.4 ps at SS (estimate); top not built | lane-clock-tree, center-clock-tree |
 | Throughput | >= 0.99 pixels per cycle | 1.0000 at the pixel port | bench run `test=workload` |
 | SLVT share | <= 28% of cells | 0% at every level | synth-counts |
 | Utilization | lanes 54%, center 52% | lane 54.1%, center 52.1% | lane-final, center-final |
@@ -34,7 +35,16 @@ Figures below come from commit `cef256f`, from the runs named in the last column
 
 The synthesized total is 131,424 cells against the plan's 110,000: the lanes are 13% above their estimate, the center 23% above and the top's own logic 61% above. The four 704-bit list copies of the center and the majority registers of the top are the main reasons. `NUM_DU` stays at 8, which is nearest to 20,000 cells a lane (4 gives 13,685) and is the only value that runs at one pixel per cycle.
 
-Open, in the order they will be worked: clock trees, routing, GDS and the whole sign-off run of each level; hold at FF; IR drop; the partitions' typical-corner views for the top's whole run; the scan shift through the partitions' chains from the top; flat timing across the hierarchy; the B0 respin. The two thinnest setup paths at the top (+0.4 ps) are the camera IDs of both input streams, used before their first register in `top_ingress` and `top_list`.
+The partitions also have a clock tree (`make pfu_lane-cts pfu_center-cts`), built on the placement with hold repaired at FF; setup after the tree is lane +50.5 ps and center +55.3 ps at SS.
+
+Open, in the order they will be worked: the top's clock tree, balanced against the partitions' views written after their trees; routing, GDS and the whole sign-off run of each level; hold at FF; IR drop; the partitions' typical-corner views for the top's whole run; the scan shift through the partitions' chains from the top; flat timing across the hierarchy; the B0 respin. The two thinnest setup paths at the top (+0.4 ps) are the camera IDs of both input streams, used before their first register in `top_ingress` and `top_list`.
+
+Known weaknesses of the verification, found by reasoning and by the mutant runs:
+
+- The workload figure is measured at the pixel port, where the 128-record rings absorb the frame-boundary cost of a six-frame run (1.0000 there, 0.9973 from the first pixel to the last label beat), so a boundary regression would show only in a much longer run.
+- Eight mutants of the default draw were argued unobservable at the ports rather than killed: top 18, 28, 98, 107 and 108, lane 100, 103 and 104 (a reset value that no output shows, a memory clock inverted in a zero-delay simulation, a stale valid bit above the list count, the wake-up delay of the register responder, a width bit above the 11 bits read, a pass counter before the first record, result fields in idle cycles, and a tile conflict that needs two records for one lane within two cycles).
+- A register read open across `rst_n` can return the value from before the reset when the `clk` side had already answered; the interface document states it so.
+- The top's early sign-off run in CI reads no partition views, because the partitions have no typical-corner Liberty view yet.
 
 ## Use
 
@@ -48,7 +58,7 @@ make ci
 
 It runs `signoff run signoff/pfu_top.toml --only lock,design,bench,mutants`, the four-state reset check of `pfu_top` in Icarus (`scripts/reset_check.sh`) and its failing run on a copy without one output's reset, the lane flow from synthesis through placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check `scripts/check_floorplan.tcl` and its failing run on a copy with a rotated macro, and `signoff run --early` on every level (the lane on its placed database, the center and the top on their synthesized netlists).
 
-Other targets: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-views` (partitions), `-utilization`, `-congestion` (a map from a global route of the placement), and `make all` for the top through placement. Stages rerun only when the content of their inputs changes. `build/` holds every result.
+Other targets: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-cts` and `-views` (partitions), `-utilization`, `-congestion` (a map from a global route of the placement), and `make all` for the top through placement. Stages rerun only when the content of their inputs changes. `build/` holds every result.
 
 ## Contents
 
