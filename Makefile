@@ -95,9 +95,9 @@ $$($(1)_DIR)/gpl.odb: $$($(1)_DIR)/gpl.stamp
 	$$(call run_openroad,$(1),gpl,$(FLOW)/lib/gpl.tcl)
 
 $$($(1)_DIR)/place.stamp: $$($(1)_DIR)/gpl.odb FORCE
-	@$(STAMP) $$@ $$($(1)_DIR)/gpl.odb $$($(1)_SDC) $$($(1)_SETTINGS) $(FLOW)/$(1)/place.tcl
+	@$(STAMP) $$@ $$($(1)_DIR)/gpl.odb $$($(1)_SDC) $$($(1)_SETTINGS) $(FLOW)/lib/place.tcl
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.stamp
-	$$(call run_openroad,$(1),place,$(FLOW)/$(1)/place.tcl)
+	$$(call run_openroad,$(1),place,$(FLOW)/lib/place.tcl)
 
 # Checks that CI holds the placed level to
 $(1)-check: $$($(1)_DIR)/gpl.odb

@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : pfu_lane spares, repair and legal placement
+# place.tcl : spares, repair and legal placement of a level
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib/setup.tcl

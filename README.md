@@ -12,7 +12,7 @@ The unit is three hardened levels: the top `pfu_top` (stream ingress, registers,
 
 The trial netlist stage is closed: the RTL is complete at full size, the testbench passes on it, and every level is synthesized and placed on its designed floorplan with setup met at SS. Nothing is routed yet, so the design is **not signed off**. A whole `signoff run` has been tried only on the lane, where design, bench, coverage, mutants and size passed and every check of the final layout could not run for want of a routed database. Those checks are listed in `signoff/pending` at every level.
 
-Figures below come from commit `cef256f`, from the runs named in the last column. Placement timing is at SS (0.63 V, 100 C) in the func mode with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty, ideal clocks and placement parasitics. Figures that depend on the memories rest on their typical-only views and are estimates.
+Figures below come from commit `cef256f` (the clock-tree rows from commit `1512acd`), from the runs named in the last column. Placement timing is at SS (0.63 V, 100 C) in the func mode with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty, ideal clocks and placement parasitics. Figures that depend on the memories rest on their typical-only views and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
