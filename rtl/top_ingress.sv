@@ -62,10 +62,12 @@ module top_ingress (
   typedef enum logic [1:0] {
     PIXEL_IDLE,
     PIXEL_FRAME,
-    PIXEL_DROP
+    PIXEL_DROP,
+    PIXEL_CLAIM
   } pixel_state_t;
 
   pixel_state_t pixel_state;
+  pixel_state_t pixel_mode;
   pixel_state_t pixel_state_next;
   logic         pixel_accept;
   logic         pixel_keep;
@@ -75,35 +77,48 @@ module top_ingress (
   logic [10:0]  height_last;
   logic         row_end;
   logic         frame_end;
-  logic         camera_match;
   logic         start_ready;
+  logic         first_taken;
+  logic         port_match;
+  logic         first_matched;
+  logic         first_last;
+  logic         first_dropped;
 
   assign pixel_accept = pix_tvalid && pix_tready;
   assign row_end      = (accept_x == width_last);
   assign frame_end    = row_end && (accept_y == height_last);
-  assign camera_match = (pix_tid == list_camera);
   assign claim_mask   = thing_mask;
 
-  // Framing is decided at the port, so that a frame's first beat can be held
-  // there until its list is ready.
+  // The camera compare of a first beat is registered and the claim is made in
+  // the next cycle, so that pix_tid drives no wide load. That claim cycle runs
+  // as the frame, the drop or idle, whichever the compare selects.
   always_comb begin
-    pixel_state_next = pixel_state;
+    pixel_mode = pixel_state;
+    if (pixel_state == PIXEL_CLAIM) begin
+      if (first_matched)
+        pixel_mode = PIXEL_FRAME;
+      else if (first_last)
+        pixel_mode = PIXEL_IDLE;
+      else
+        pixel_mode = PIXEL_DROP;
+    end
+  end
+
+  assign claim         = (pixel_state == PIXEL_CLAIM) && first_matched;
+  assign first_dropped = (pixel_state == PIXEL_CLAIM) && !first_matched;
+  assign set_camera    = first_dropped;
+
+  always_comb begin
+    pixel_state_next = pixel_mode;
     pixel_keep       = 1'b0;
-    claim            = 1'b0;
     set_pix_framing  = 1'b0;
-    set_camera       = 1'b0;
-    case (pixel_state)
+    case (pixel_mode)
       PIXEL_IDLE: begin
         if (pixel_accept && !pix_tuser) begin
           set_pix_framing = 1'b1;
-        end else if (pixel_accept && camera_match) begin
-          claim            = 1'b1;
-          pixel_keep       = 1'b1;
-          pixel_state_next = PIXEL_FRAME;
         end else if (pixel_accept) begin
-          set_camera = 1'b1;
-          if (!pix_tlast)
-            pixel_state_next = PIXEL_DROP;
+          pixel_keep       = 1'b1;
+          pixel_state_next = PIXEL_CLAIM;
         end
       end
       PIXEL_FRAME: begin
@@ -128,13 +143,25 @@ module top_ingress (
       pixel_state <= pixel_state_next;
   end
 
+  // First beat, loaded in every idle cycle
+  assign port_match  = (pix_tid == list_camera);
+  assign first_taken = (pixel_mode == PIXEL_IDLE) && pixel_accept && pix_tuser;
+
   always_ff @(posedge clk) begin
-    if (claim) begin
+    if (pixel_mode == PIXEL_IDLE) begin
+      first_matched <= port_match;
+      first_last    <= pix_tlast;
+    end
+  end
+
+  // Position of the frame's second beat, set up while idle
+  always_ff @(posedge clk) begin
+    if (pixel_mode == PIXEL_IDLE) begin
       accept_x    <= 11'd1;
       accept_y    <= 11'd0;
       width_last  <= 11'(list_width - 12'd1);
       height_last <= 11'(list_height - 12'd1);
-    end else if (pixel_accept && pixel_state == PIXEL_FRAME) begin
+    end else if (pixel_accept && pixel_mode == PIXEL_FRAME) begin
       accept_x <= row_end ? 11'd0 : accept_x + 11'd1;
       if (row_end)
         accept_y <= accept_y + 11'd1;
@@ -143,7 +170,7 @@ module top_ingress (
 
   // Between frames pix_tready rises only for a beat that can be taken: one
   // with a claimable list, or a stray beat without tuser seen at the port.
-  assign start_ready = list_available || (pixel_state == PIXEL_IDLE && pix_tvalid && !pix_tuser && !pixel_accept);
+  assign start_ready = list_available || (pixel_mode == PIXEL_IDLE && pix_tvalid && !pix_tuser && !pixel_accept);
 
   // ==========================================================================
   // Pixel skid buffer
@@ -155,6 +182,8 @@ module top_ingress (
   logic                  pixel_pop;
   logic                  pixel_head_valid;
   logic                  pixel_spare_valid;
+  logic                  pixel_head_live;
+  logic                  pixel_spare_live;
   logic [PIXEL_BITS-1:0] pixel_head;
   logic [PIXEL_BITS-1:0] pixel_spare;
   logic [PIXEL_BITS-1:0] pixel_input;
@@ -164,16 +193,30 @@ module top_ingress (
   logic                  pixel_entry_last;
   logic [10:0]           pixel_entry_x;
   logic [10:0]           pixel_entry_y;
+  logic                  ready_kept;
+  logic                  ready_dropped;
 
   // First pixel of a frame is taken while idle
-  assign pixel_entry_x    = (pixel_state == PIXEL_IDLE) ? 11'd0 : accept_x;
-  assign pixel_entry_y    = (pixel_state == PIXEL_IDLE) ? 11'd0 : accept_y;
-  assign pixel_entry_last = (pixel_state == PIXEL_FRAME) && (accept_y == height_last) && (accept_x[10:2] == width_last[10:2]);
+  assign pixel_entry_x    = (pixel_mode == PIXEL_IDLE) ? 11'd0 : accept_x;
+  assign pixel_entry_y    = (pixel_mode == PIXEL_IDLE) ? 11'd0 : accept_y;
+  assign pixel_entry_last = (pixel_mode == PIXEL_FRAME) && (accept_y == height_last) && (accept_x[10:2] == width_last[10:2]);
+
+  // A first beat whose camera differs from the list's leaves the buffer in
+  // the claim cycle, before it can be popped. It is the youngest entry, so it
+  // is in the spare when the spare holds one and in the head otherwise.
+  assign pixel_head_live  = pixel_head_valid && !(first_dropped && !pixel_spare_valid);
+  assign pixel_spare_live = pixel_spare_valid && !first_dropped;
 
   assign pixel_input      = {pixel_entry_last, pixel_entry_y, pixel_entry_x, pix_tdata[183:0]};
   assign pixel_push       = pixel_accept && pixel_keep;
-  assign pixel_head_free  = !pixel_head_valid || pixel_pop;
-  assign pixel_spare_next = !pixel_head_free && (pixel_spare_valid || pixel_push);
+  assign pixel_head_free  = !pixel_head_live || pixel_pop;
+  assign pixel_spare_next = !pixel_head_free && (pixel_spare_live || pixel_push);
+
+  // pix_tready after a first beat follows the compare at the port, as if a
+  // beat of another camera had never entered the buffer. The spare entry is
+  // empty whenever a beat is accepted.
+  assign ready_kept    = hist_ready && !pixel_spare_next && (pixel_state_next != PIXEL_IDLE || start_ready);
+  assign ready_dropped = hist_ready && (!pix_tlast || start_ready);
 
   // pix_tready stays low until both histogram banks are clear
   always_ff @(posedge clk) begin
@@ -183,17 +226,16 @@ module top_ingress (
       pix_tready        <= 1'b0;
     end else begin
       if (pixel_head_free)
-        pixel_head_valid <= pixel_spare_valid || pixel_push;
+        pixel_head_valid <= pixel_spare_live || pixel_push;
       pixel_spare_valid <= pixel_spare_next;
-      pix_tready        <= hist_ready && !pixel_spare_next
-                           && (pixel_state_next != PIXEL_IDLE || start_ready);
+      pix_tready        <= (first_taken && !port_match) ? ready_dropped : ready_kept;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pixel_head_free)
-      pixel_head <= pixel_spare_valid ? pixel_spare : pixel_input;
-    if (!pixel_spare_valid)
+      pixel_head <= pixel_spare_live ? pixel_spare : pixel_input;
+    if (!pixel_spare_live)
       pixel_spare <= pixel_input;
   end
 
@@ -206,16 +248,15 @@ module top_ingress (
   assign pixel_x     = pixel_head[194:184];
   assign pixel_y     = pixel_head[205:195];
   assign pixel_last  = pixel_head[206];
-  assign pixel_pop   = pixel_head_valid && record_credit[pixel_x[1:0]];
+  assign pixel_pop   = pixel_head_live && record_credit[pixel_x[1:0]];
   assign pixel_valid = pixel_pop;
 
   // ==========================================================================
   // Heatmap skid buffer
   // ==========================================================================
 
-  // Entry {threshold, height, width, tid, tuser, tlast, data}. Size and
-  // threshold are taken in the cycle the beat arrives.
-  localparam int HEAT_BITS = 101;
+  // Entry {tid, tuser, tlast, data}
+  localparam int HEAT_BITS = 69;
 
   logic                 heat_accept;
   logic                 heat_pop;
@@ -227,7 +268,7 @@ module top_ingress (
   logic                 heat_head_free;
   logic                 heat_spare_next;
 
-  assign heat_input      = {threshold, size_height[hm_tid], size_width[hm_tid], hm_tid, hm_tuser, hm_tlast, hm_tdata};
+  assign heat_input      = {hm_tid, hm_tuser, hm_tlast, hm_tdata};
   assign heat_accept     = hm_tvalid && hm_tready;
   assign heat_head_free  = !heat_head_valid || heat_pop;
   assign heat_spare_next = !heat_head_free && (heat_spare_valid || heat_accept);
@@ -250,6 +291,43 @@ module top_ingress (
       heat_head <= heat_spare_valid ? heat_spare : heat_input;
     if (!heat_spare_valid)
       heat_spare <= heat_input;
+  end
+
+  // ==========================================================================
+  // Heatmap settings
+  // ==========================================================================
+
+  // Settings {threshold, height, width} of a beat are read in the cycle after
+  // it is accepted, through the camera in the spare entry, which copies every
+  // accepted beat. Register writes land one cycle after their access, so the
+  // values are those from before any write in the beat's own cycle.
+  logic        fresh_in_head;
+  logic        fresh_in_spare;
+  logic [2:0]  fresh_camera;
+  logic [31:0] fresh_settings;
+  logic [31:0] head_settings;
+  logic [31:0] spare_settings;
+  logic [31:0] head_settings_now;
+  logic [31:0] spare_settings_now;
+
+  assign fresh_camera       = heat_spare[68:66];
+  assign fresh_settings     = {threshold, size_height[fresh_camera], size_width[fresh_camera]};
+  assign head_settings_now  = fresh_in_head ? fresh_settings : head_settings;
+  assign spare_settings_now = fresh_in_spare ? fresh_settings : spare_settings;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_in_head  <= 1'b0;
+      fresh_in_spare <= 1'b0;
+    end else begin
+      fresh_in_head  <= heat_accept && heat_head_free;
+      fresh_in_spare <= heat_accept && !heat_head_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_settings  <= heat_head_free ? spare_settings_now : head_settings_now;
+    spare_settings <= spare_settings_now;
   end
 
   // ==========================================================================
@@ -278,8 +356,8 @@ module top_ingress (
 
   assign heat_tlast  = heat_head[64];
   assign heat_tuser  = heat_head[65];
-  assign heat_width  = heat_head[80:69];
-  assign heat_height = heat_head[92:81];
+  assign heat_width  = head_settings_now[11:0];
+  assign heat_height = head_settings_now[23:12];
 
   // Beat position, taken from the head entry on a frame's first beat
   assign heat_first   = !heat_in_frame;
@@ -347,7 +425,7 @@ module top_ingress (
       hmin_camera    <= heat_head[68:66];
       hmin_width     <= heat_width;
       hmin_height    <= heat_height;
-      hmin_threshold <= heat_head[100:93];
+      hmin_threshold <= head_settings_now[31:24];
     end
   end
 

@@ -86,6 +86,7 @@ module top_list (
 
   logic        claimed;
   logic [18:0] claimed_mask;
+  logic [18:0] map_source;
   logic [18:0] map_work;
   logic [2:0]  map_step;
   logic [39:0] claimed_map;
@@ -105,9 +106,12 @@ module top_list (
     return index;
   endfunction
 
-  // Two set bits of the mask per cycle, lowest first
-  assign first_bit    = map_work & (~map_work + 19'd1);
-  assign rest_bits    = map_work & ~first_bit;
+  // Two set bits of the mask per cycle, lowest first. The first two are
+  // taken from the mask in the claim cycle itself, which makes up for the
+  // cycle that the ingress spends on the camera compare.
+  assign map_source   = claimed ? map_work : claim_mask;
+  assign first_bit    = map_source & (~map_source + 19'd1);
+  assign rest_bits    = map_source & ~first_bit;
   assign second_bit   = rest_bits & (~rest_bits + 19'd1);
   assign first_class  = bit_index(first_bit);
   assign second_class = bit_index(second_bit);
@@ -118,7 +122,7 @@ module top_list (
       map_step <= 3'd4;
     end else if (claim) begin
       claimed  <= 1'b1;
-      map_step <= 3'd0;
+      map_step <= 3'd1;
     end else begin
       if (fire)
         claimed <= 1'b0;
@@ -128,10 +132,9 @@ module top_list (
   end
 
   always_ff @(posedge clk) begin
-    if (claim) begin
+    if (claim)
       claimed_mask <= claim_mask;
-      map_work     <= claim_mask;
-    end else if (map_step != 3'd4) begin
+    if (claim || map_step != 3'd4) begin
       map_work    <= rest_bits & ~second_bit;
       claimed_map <= {second_class, first_class, claimed_map[39:10]};
     end

@@ -86,6 +86,7 @@ module top_regs (
   // Registers
   // ==========================================================================
 
+  logic        write_access;
   logic        write_threshold;
   logic        write_mask;
   logic [7:0]  write_size;
@@ -95,13 +96,23 @@ module top_regs (
   logic [11:0] clamped_width;
   logic [11:0] clamped_height;
 
-  assign write_threshold = access && access_write && access_address == ADDRESS_THRESHOLD;
-  assign write_mask      = access && access_write && access_address == ADDRESS_THING_MASK;
+  // Writes land one cycle after their access, because the ingress reads
+  // SIZE, THRESHOLD and THING_MASK one cycle after the beat that latches
+  // them. The access fields are still held then.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_access <= 1'b0;
+    else
+      write_access <= access && access_write;
+  end
+
+  assign write_threshold = write_access && access_address == ADDRESS_THRESHOLD;
+  assign write_mask      = write_access && access_address == ADDRESS_THING_MASK;
   assign read_status     = access && !access_write && access_address == ADDRESS_STATUS;
 
   always_comb begin
     for (int c = 0; c < 8; c++)
-      write_size[c] = access && access_write && access_address == 6'(8 + c);
+      write_size[c] = write_access && access_address == 6'(8 + c);
   end
 
   always_ff @(posedge clk) begin

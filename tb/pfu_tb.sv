@@ -207,6 +207,7 @@ module pfu_tb;
   bit  job_pix_ready[MAX_JOBS];
   int  job_hm_sent  [MAX_JOBS];
   int  job_pix_sent [MAX_JOBS];
+  int  job_hm_wait  [MAX_JOBS];
   bit  job_done     [MAX_JOBS];
   int  job_count = 0;
 
@@ -221,6 +222,7 @@ module pfu_tb;
   int  hm_job_active  = -1;
   int  pix_job_active = -1;
   int  pix_first_wait = 0;
+  int  hm_wait        = 0;
 
   // throughput
   longint pixels_accepted    = 0;
@@ -474,6 +476,17 @@ module pfu_tb;
     best = -1;
     for (int index = 0; index < case_frames; index++)
       if (frames[index].kind == 0 && (best < 0 || frames[index].pix_beats < frames[best].pix_beats))
+        best = index;
+    return best;
+  endfunction
+
+  function automatic int widest_frame();
+    int best;
+    best = -1;
+    for (int index = 0; index < case_frames; index++)
+      if (frames[index].kind == 0 && (best < 0 || frames[index].width > frames[best].width
+                                      || (frames[index].width == frames[best].width
+                                          && frames[index].pix_beats < frames[best].pix_beats)))
         best = index;
     return best;
   endfunction
@@ -785,6 +798,7 @@ module pfu_tb;
     hm_tlast  = last;
     hm_tid    = 3'(camera);
     hm_tvalid = 1'b1;
+    hm_wait   = 0;
     forever begin
       moving = hm_tready;
       @(negedge clk);
@@ -794,6 +808,7 @@ module pfu_tb;
         break;
       end
       if (halted(id)) break;
+      hm_wait++;
     end
 
     // stale driver leaves the stream alone
@@ -861,6 +876,7 @@ module pfu_tb;
         if (job_fault[job] == FAULT_HM_TUSER && beat == 1) user = 1'b1;
         stream_gap(hm_gap_percent, id);
         send_heatmap(hm_mem[f.hm_first + beat], user, last, f.camera, id, accepted);
+        if (beat == 0) job_hm_wait[job] = hm_wait;
         if (accepted) job_hm_sent[job]++;
       end
     end
@@ -997,6 +1013,7 @@ module pfu_tb;
     job_pix_ready[job] = 1'b0;
     job_hm_sent[job]   = 0;
     job_pix_sent[job]  = 0;
+    job_hm_wait[job]   = 0;
     job_done[job]      = 1'b0;
     return job;
   endfunction
@@ -1095,6 +1112,51 @@ module pfu_tb;
 
   task automatic test_plain();
     run_frames(0, case_frames);
+    drain();
+    check_register(ADDR_STATUS, 32'h0, "STATUS");
+    check_register(ADDR_FRAME_COUNT, 32'(frames_since_reset), "FRAME_COUNT");
+  endtask
+
+  // The widest frame and the widest one of another camera with the same
+  // threshold and mask are sent as wide, other, wide, with their settings
+  // written beforehand. The first heatmap beats of the second and third frames
+  // then wait in the skid buffer while the center flushes the frame before, so
+  // their size and threshold come from the settings kept for a waiting beat.
+  task automatic test_wide_queued();
+    int     order [3];
+    int     wide;
+    int     other;
+    int     first;
+    frame_t f;
+    frame_t g;
+    bit     done;
+
+    wide = widest_frame();
+    f = frames[wide];
+    other = wide;
+    for (int index = 0; index < case_frames; index++) begin
+      g = frames[index];
+      if (g.kind == 0 && g.camera != f.camera && g.threshold == f.threshold && g.mask == f.mask
+          && (other == wide || g.width > frames[other].width))
+        other = index;
+    end
+    order = '{wide, other, wide};
+
+    g = frames[other];
+    set_register(ADDR_SIZE + 8'(4 * f.camera), size_word(f.width, f.height), segment_id, done);
+    if (done) set_register(ADDR_SIZE + 8'(4 * g.camera), size_word(g.width, g.height), segment_id, done);
+    if (done) set_register(ADDR_THRESHOLD, 32'(f.threshold), segment_id, done);
+    if (done) set_register(ADDR_THING_MASK, 32'(f.mask), segment_id, done);
+    if (!done) fail("settings write for the queued wide frames dropped");
+
+    first = job_count;
+    foreach (order[index]) void'(add_job(order[index], FAULT_NONE));
+    start_segment(first, job_count, 1'b1);
+    wait_segment(first, job_count);
+    for (int job = first + 1; job < job_count; job++)
+      $display("note: queued %0dx%0d frame, hm_tready low under its first beat for %0d of %0d cycles",
+               frames[job_frame[job]].width, frames[job_frame[job]].height, job_hm_wait[job],
+               job_hm_wait[job] + 1);
     drain();
     check_register(ADDR_STATUS, 32'h0, "STATUS");
     check_register(ADDR_FRAME_COUNT, 32'(frames_since_reset), "FRAME_COUNT");
@@ -1620,6 +1682,10 @@ module pfu_tb;
           long_label_stall();
         join_none
         test_plain();
+      end
+      "frames": begin
+        test_plain();
+        test_wide_queued();
       end
       "workload":   test_workload();
       "regs":       test_regs();

@@ -425,6 +425,16 @@ def case_frames():
     if result.entries != [(13, 2)]:
         raise AssertionError(f"tie frame list {result.entries}")
 
+    # Width 2040 sets width bits 3..10. The testbench queues this frame and the
+    # 2048x1 frame behind each other, with the threshold and mask they share.
+    scene = Scene(2040, 1, rng)
+    scene.noise(0, 60)
+    scene.background()
+    for x, score in ((2039, 240), (1024, 230), (7, 210), (1536, 200), (640, 180), (1920, 150)):
+        scene.spot(x, 0, score)
+        scene.region(x, 0, 24, 0, [rng.choice(things)], jitter=4)
+    case.add(1, scene, 100, CITY_MASK, "2040x1, peak in the last column")
+
     return case
 
 
