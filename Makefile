@@ -120,21 +120,25 @@ endef
 # Partition views
 # ----------------------------------------------------------------------------
 
-# One corner per session, because with both loaded the fast view takes the
+# One corner per session, because with several loaded the fast view takes the
 # slow clock-to-output.
 define view_rules
-$(1)_VIEW_FILES := $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib
+$(1)_VIEW_FILES := $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib \
+                   $(BUILD)/$(1)/$(1)_typ.lib
 
 .PHONY: $(1)-views
 $(1)-views: $$($(1)_VIEW_FILES)
 
-$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/place.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(SDC_DIR)/$(1)_func.sdc $(COMMON) $(FLOW)/lib/views.tcl
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(SDC_DIR)/$(1)_func.sdc $(COMMON) \
+	  $(FLOW)/lib/views.tcl
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
 	$$(call run_openroad,$(1),views_slow,$(FLOW)/lib/views.tcl,CORNER=slow)
 $(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/$(1).lef
 $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/$(1).lef
 	$$(call run_openroad,$(1),views_fast,$(FLOW)/lib/views.tcl,CORNER=fast)
+$(BUILD)/$(1)/$(1)_typ.lib: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/$(1).lef
+	$$(call run_openroad,$(1),views_typ,$(FLOW)/lib/views.tcl,CORNER=typ)
 endef
 
 $(foreach partition,pfu_lane pfu_center,$(eval $(call view_rules,$(partition))))
@@ -144,7 +148,7 @@ pfu_top_VIEWS := $(pfu_lane_VIEW_FILES) $(pfu_center_VIEW_FILES)
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
-# Clock tree of the partitions
+# Clock trees
 # ----------------------------------------------------------------------------
 
 define cts_rules
@@ -152,12 +156,65 @@ define cts_rules
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(SDC_DIR)/$(1)_func.sdc $(COMMON) $(FLOW)/$(1)/settings.tcl $(FLOW)/lib/clock.tcl $(FLOW)/$(1)/clock.tcl
+	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(SDC_DIR)/$(1)_func.sdc $(COMMON) $(FLOW)/$(1)/settings.tcl $(FLOW)/lib/corners.tcl $(FLOW)/lib/clock.tcl $(FLOW)/lib/clock_procs.tcl \
+	  $(FLOW)/$(1)/clock.tcl
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call run_openroad,$(1),cts,$(FLOW)/$(1)/clock.tcl)
 endef
 
-$(foreach partition,pfu_lane pfu_center,$(eval $(call cts_rules,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call cts_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Routing, fill, extraction and GDS
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+KIT_GDS      := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+pfu_lane_MEMORIES   := fakeram7_64x256
+pfu_center_MEMORIES := fakeram_256x64
+pfu_top_MEMORIES    := fakeregfile_128x64
+pfu_top_BLOCKS      := pfu_lane pfu_center
+
+define route_rules
+$(1)_ROUTING := $(FLOW)/$(1)/settings.tcl $(FLOW)/$(1)/routing.tcl $(FLOW)/lib/corners.tcl $(COMMON)
+
+.PHONY: $(1)-grt $(1)-route $(1)-final $(1)-gds
+$(1)-grt:   $(BUILD)/$(1)/grt.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds:   $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/cts.odb $(SDC_DIR)/$(1)_func.sdc $$($(1)_ROUTING) $(FLOW)/lib/route.tcl
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.stamp
+	$$(call run_openroad,$(1),grt,$(FLOW)/lib/route.tcl)
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/grt.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/grt.odb $$($(1)_ROUTING) $(FLOW)/lib/droute.tcl
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
+	$$(call run_openroad,$(1),route,$(FLOW)/lib/droute.tcl)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb $(SDC_DIR)/$(1)_func.sdc $$($(1)_ROUTING) $(FLOW)/lib/final.tcl
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
+	$$(call run_openroad,$(1),final,$(FLOW)/lib/final.tcl)
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(FLOW)/lib/gds.py $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final.gds)
+	@echo "klayout $(1) gds"
+	@GDS_LEF_FILES="$(KIT_LEFS) $(foreach memory,$($(1)_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) \
+	  $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef)" \
+	  GDS_CELL_FILES="$(KIT_GDS) $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final.gds)" \
+	  $(PYTHON_EXE) $(FLOW)/lib/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/$(1)/final.def $(1) $$@.tmp \
+	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/gds.log; exit 1; }
+	@mv $$@.tmp $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # CI
@@ -175,7 +232,7 @@ NO_VIEWS   := $(BUILD)/no_views
 ci: ci-bench check-reset check-reset-bad pfu_lane-check check-floorplan check-floorplan-bad ci-early
 
 ci-bench:
-	$(SIGNOFF) run signoff/pfu_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci-bench
+	$(SIGNOFF) run signoff/pfu_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/ci-bench
 
 ci-early: pfu_lane-place pfu_center-synth pfu_top-synth
 	@mkdir -p $(NO_VIEWS)

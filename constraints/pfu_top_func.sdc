@@ -84,7 +84,7 @@ set_input_delay  {*}$reg_clk_outside -min 0               $register_inputs
 set_output_delay {*}$reg_clk_outside -max $register_delay $register_outputs
 set_output_delay {*}$reg_clk_outside -min 0               $register_outputs
 
-# Resets and scan, south
+# Resets and scan, south for clk and north for reg_clk
 set clk_half     [expr {0.5 * $clk_period}]
 set reg_clk_half [expr {0.5 * $reg_clk_period}]
 
@@ -92,17 +92,17 @@ set reg_clk_half [expr {0.5 * $reg_clk_period}]
 set south_clk_inputs  [concat [get_ports {rst_n scan_en test_mode}] \
                               [get_ports -filter {full_name != scan_in[7]} scan_in*]]
 set south_clk_outputs [get_ports -filter {full_name != scan_out[7]} scan_out*]
-set south_reg_inputs  [get_ports {reg_rst_n scan_in[7]}]
-set south_reg_outputs [get_ports {scan_out[7]}]
+set north_reg_inputs  [get_ports {reg_rst_n scan_in[7]}]
+set north_reg_outputs [get_ports {scan_out[7]}]
 
 set_input_delay  {*}$clk_outside     -max $clk_half     $south_clk_inputs
 set_input_delay  {*}$clk_outside     -min 0             $south_clk_inputs
 set_output_delay {*}$clk_outside     -max $clk_half     $south_clk_outputs
 set_output_delay {*}$clk_outside     -min 0             $south_clk_outputs
-set_input_delay  {*}$reg_clk_outside -max $reg_clk_half $south_reg_inputs
-set_input_delay  {*}$reg_clk_outside -min 0             $south_reg_inputs
-set_output_delay {*}$reg_clk_outside -max $reg_clk_half $south_reg_outputs
-set_output_delay {*}$reg_clk_outside -min 0             $south_reg_outputs
+set_input_delay  {*}$reg_clk_outside -max $reg_clk_half $north_reg_inputs
+set_input_delay  {*}$reg_clk_outside -min 0             $north_reg_inputs
+set_output_delay {*}$reg_clk_outside -max $reg_clk_half $north_reg_outputs
+set_output_delay {*}$reg_clk_outside -min 0             $north_reg_outputs
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and reg_clk

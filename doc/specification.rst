@@ -590,7 +590,7 @@ The four lanes sit around the tall center, as drawn below.
 
 ::
 
-    north edge: reg_* pins over the east column
+    north edge: reg_* pins and scan chain 7 over the east column
    +--------+-----------------------------------------------+--------+
    |        |  north channel: record bus to lanes 0 and 1   |        |
    |        +-------------+----+----------+----+------------+        |
@@ -603,7 +603,7 @@ The four lanes sit around the tall center, as drawn below.
    |        +-------------+----+----------+----+------------+        |
    |        |  south channel: record bus to lanes 2 and 3   |        |
    +--------+-----------------------------------------------+--------+
-    south edge: clocks, resets, scan_*, test_mode
+    south edge: clk, rst_n, scan_* but chain 7, test_mode
 
 In its own frame a lane has its record and result pins on the north edge and
 its list pins (``list_*``) on the east edge. The four copies are placed R0
@@ -635,10 +635,15 @@ Ports                                         Edge
                                               adjacent)
 ``lbl_*``                                     east (the DMA writer is across the
                                               NPU)
-``reg_*``                                     north, over the east column
-``clk``, ``rst_n``, ``reg_clk``,              south
-``reg_rst_n``, ``scan_*``, ``test_mode``
+``reg_*`` (``reg_clk`` and ``reg_rst_n``      north, over the east column
+included), ``scan_in[7]``, ``scan_out[7]``
+``clk``, ``rst_n``, other ``scan_*``,         south
+``test_mode``
 ============================================  =====================================
+
+The ``reg_clk`` domain keeps its clock, its reset and the ends of its own scan
+chain beside the register pins, so that its clock tree stays within the east
+column.
 
 6.3  Macros
 -----------
@@ -647,7 +652,12 @@ Macros are placed only in R0, MY, MX or R180, on the placement grid, with
 halos, and with their pin edge facing the logic that uses them. The fakeram pins
 lie on the macro's left edge on M4. In each lane the two tiles sit near the
 record edge with their pins facing the tile logic, and the distance units sit
-near the list edge. The center's six line buffers stand in two columns of
+near the list edge. A tile has 520 pins, one on every M4 track of half its pin
+edge, so the west tile is turned R180 and the east tile stays R0. Their pin
+buses then face each other across the 21.6 um channel at different heights
+and each leaves the channel on its own tracks. A macro's pins are on M4 tracks
+only where its y is a multiple of 2.16 um (the row height and the M4 pitch)
+when upright, and 1.08 um past such a multiple when turned by 180 degrees. The center's six line buffers stand in two columns of
 three. The two histogram memories stand in the east column of the top.
 
 6.4  Routing and supplies

@@ -71,16 +71,16 @@ set pin_sides(pfu_center) {
   *            south
 }
 set pin_sides(pfu_top) {
-  clk          south
-  rst_n        south
-  reg_clk      south
-  reg_rst_n    south
-  scan_*       south
-  test_mode    south
-  pix_*        west
-  hm_*         west
-  lbl_*        east
-  reg_*        north:east
+  reg_*          north:east
+  scan_in\[7\]   north:east
+  scan_out\[7\]  north:east
+  clk            south
+  rst_n          south
+  scan_*         south
+  test_mode      south
+  pix_*          west
+  hm_*           west
+  lbl_*          east
 }
 
 # ----------------------------------------------------------------------------

@@ -129,6 +129,12 @@ proc place_pin_row {names layer edge from to} {
   }
   set die [[block] getDieArea]
   set step [expr {($to - $from) / $count}]
+
+  # Pins are one track wide and two long, along the layer's direction
+  set size {0.024 0.048}
+  if {$edge in {east west}} {
+    set size {0.048 0.024}
+  }
   set index 0
   foreach name $names {
     set position [expr {$from + ($index + 0.5) * $step}]
@@ -139,7 +145,7 @@ proc place_pin_row {names layer edge from to} {
       west  { set location [list [um [$die xMin]] [on_track $layer $position y]] }
     }
     place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size {0.024 0.048} -force_to_die_boundary -placed_status
+      -pin_size $size -force_to_die_boundary -placed_status
     incr index
   }
 }

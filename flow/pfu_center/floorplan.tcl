@@ -35,8 +35,12 @@ set stack_y [snap [expr {($die_height - $stack_height) / 2}] [row_height]]
 set column_x_west [snap $list_band [site_width]]
 set column_x_east [snap [expr {$die_width - $list_band - $line_width}] [site_width]]
 
+# A memory's pins lie on M4 tracks only where its y is a multiple of both the
+# row height (0.27 um) and the M4 pitch (0.048 um). Off the grid, the router
+# found no path to the pins of the lowest pair.
+set macro_grid 2.16
 foreach index {0 1 2} {
-  set y [snap [expr {$stack_y + $index * ($line_height + $line_gap)}] [row_height]]
+  set y [snap [expr {$stack_y + $index * ($line_height + $line_gap)}] $macro_grid]
   place_macro_at [lindex $lines $index] $column_x_west $y MY
   place_macro_at [lindex $lines [expr {$index + 3}]] $column_x_east $y R0
 }
@@ -60,7 +64,7 @@ proc place_list_copy {copy edge mirrored} {
       set y [expr {$lane_y_north - $center_y + $lane_y}]
     }
     place_pin -pin_name $name -layer $pin_layer_ew -location [list $x [on_track $pin_layer_ew $y y]] \
-      -pin_size {0.024 0.048} -force_to_die_boundary -placed_status
+      -pin_size {0.048 0.024} -force_to_die_boundary -placed_status
   }
 }
 

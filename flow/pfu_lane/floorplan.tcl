@@ -25,16 +25,24 @@ source $platform_dir/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # Both tiles hang from the record edge with their pin edges facing each other
-# across the channel that holds the ring's write and read logic.
+# across the channel that holds the ring's write and read logic. Each tile has
+# 520 pins on every M4 track of the lower half of its pin edge. With both
+# tiles upright the two buses met head-on across the channel and the router
+# stalled at 16,000 violations, so the west tile is turned R180 and its pins
+# lie in the upper half.
 set tiles [insts_of_master fakeram7_64x256]
 set tile_width  [um [[[lindex $tiles 0] getMaster] getWidth]]
 set tile_height [um [[[lindex $tiles 0] getMaster] getHeight]]
 
-set tile_y [snap [expr {$die_height - $tile_north_gap - $tile_height}] [row_height]]
+# Pins are on M4 tracks where an upright tile's y is a multiple of both the
+# row height (0.27 um) and the M4 pitch (0.048 um), and a turned tile's lies
+# half that multiple further
+set macro_grid 2.16
+set tile_y [snap [expr {$die_height - $tile_north_gap - $tile_height}] $macro_grid]
 set tile_x_west [snap $tile_west_gap [site_width]]
 set tile_x_east [snap [expr {$tile_x_west + $tile_width + $tile_channel}] [site_width]]
 
-place_macro_at [lindex $tiles 0] $tile_x_west $tile_y MY
+place_macro_at [lindex $tiles 0] $tile_x_west [expr {$tile_y - $macro_grid / 2}] R180
 place_macro_at [lindex $tiles 1] $tile_x_east $tile_y R0
 
 # ----------------------------------------------------------------------------

@@ -20,7 +20,7 @@ set place_vt        {LVT RVT}
 set core_margin     0.54
 set tile_north_gap   3.24
 set tile_west_gap    1.08
-set tile_channel    16.2
+set tile_channel    21.6
 set macro_halo      {2.16 1.08}
 set tap_cell        TAPCELL_ASAP7_75t_L
 set tap_distance    25

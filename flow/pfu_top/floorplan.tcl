@@ -54,10 +54,20 @@ place_pin_row [concat [port_names pix_*] [port_names hm_*]] $pin_layer_ew west \
   2.0 [expr {$top_height - 2.0}]
 place_pin_row [port_names lbl_*] $pin_layer_ew east \
   [expr {$top_height / 2 - 20.0}] [expr {$top_height / 2 + 20.0}]
-place_pin_row [port_names reg_*] $pin_layer_ns north \
+
+# The register port keeps its clock, its reset and the ends of scan chain 7,
+# which holds the reg_clk flops, beside its data pins. With them on the south
+# edge the reg_clk tree spanned the die and a leaf reached 290 ps of slew.
+set register_pins [concat [port_names reg_*] [port_names {scan_in\[7\]}] [port_names {scan_out\[7\]}]]
+place_pin_row $register_pins $pin_layer_ns north \
   [expr {$column_east + 0.5}] [expr {$top_width - 1.0}]
-set test_pins [concat [port_names clk] [port_names rst_n] [port_names reg_clk] \
-  [port_names reg_rst_n] [port_names scan_*] [port_names test_mode]]
+
+set test_pins {}
+foreach name [concat [port_names clk] [port_names rst_n] [port_names scan_*] [port_names test_mode]] {
+  if {$name ni $register_pins} {
+    lappend test_pins $name
+  }
+}
 place_pin_row $test_pins $pin_layer_ns south \
   [expr {$center_x - 20.0}] [expr {$center_x + $center_width + 20.0}]
 

@@ -1,0 +1,56 @@
+# ============================================================================
+# gds.py : stream a routed DEF and its cells' layouts to GDS
+# ============================================================================
+
+import os
+import sys
+
+import klayout.db as db
+
+
+def main():
+    tech_file, def_file, top_name, out_file = sys.argv[1:5]
+    lef_files = os.environ["GDS_LEF_FILES"].split()
+    gds_files = os.environ["GDS_CELL_FILES"].split()
+
+    tech = db.Technology()
+    tech.load(tech_file)
+    options = tech.load_layout_options
+    options.lefdef_config.lef_files = lef_files
+    options.lefdef_config.read_lef_with_def = False
+
+    layout = db.Layout()
+    layout.read(def_file, options)
+    top = layout.cell(top_name)
+
+    # The DEF reader draws every cell from its LEF, so each is emptied and
+    # filled again from the kit's layout or the partition's own GDS. Vias stay.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+            cell.clear()
+
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for gds_file in gds_files:
+        layout.read(gds_file, merge)
+
+    result = db.Layout()
+    result.dbu = layout.dbu
+    result.create_cell(top_name).copy_tree(top)
+
+    # Memories are abstracts in this kit and have no layout
+    errors = 0
+    for cell in result.each_cell():
+        if cell.is_empty() and not cell.name.startswith("fake"):
+            print(f"ERROR cell {cell.name} has no layout")
+            errors += 1
+        if cell.name != top_name and cell.parent_cells() == 0:
+            print(f"ERROR cell {cell.name} is not placed")
+            errors += 1
+    if errors:
+        sys.exit(1)
+    result.write(out_file)
+    print(f"wrote {out_file}: {result.cells()} cells")
+
+
+main()

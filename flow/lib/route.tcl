@@ -1,0 +1,75 @@
+# ============================================================================
+# route.tcl : global route and repair on routing parasitics
+# ============================================================================
+
+set flow_dir  $::env(FLOW_DIR)
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+
+source $flow_dir/lib/platform.tcl
+source $flow_dir/lib/procs.tcl
+source $flow_dir/lib/outline.tcl
+source $flow_dir/lib/corners.tcl
+source $flow_dir/$level/settings.tcl
+source $flow_dir/$level/routing.tcl
+
+set_thread_count $route_threads
+suppress_message STA 1212
+suppress_message STA 1140
+
+# ----------------------------------------------------------------------------
+# Database and corners
+# ----------------------------------------------------------------------------
+
+read_db $build_dir/cts.odb
+load_corners {slow fast}
+set ::clock_tree_built 1
+read_sdc_strict [sdc_file]
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
+
+set cells_before [llength [[block] getInsts]]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/reports/grt.congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on routing parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage grt
+append_summary grt [list cells_added [expr {[llength [[block] getInsts]] - $cells_before}]]
+foreach {corner delay} {slow max fast min slow min} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+  append_summary grt [list ${delay}_slack_${corner}_ps [format %.1f [get_property $path slack]]]
+}
+save_stage grt
