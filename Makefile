@@ -209,9 +209,9 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(FLOW)/lib/gds.py $(foreach bl
 	@GDS_LEF_FILES="$(KIT_LEFS) $(foreach memory,$($(1)_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) \
 	  $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef)" \
 	  GDS_CELL_FILES="$(KIT_GDS) $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final.gds)" \
-	  $(PYTHON_EXE) $(FLOW)/lib/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/$(1)/final.def $(1) $$@.tmp \
+	  $(PYTHON_EXE) $(FLOW)/lib/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/$(1)/final.def $(1) $(BUILD)/$(1)/final.tmp.gds \
 	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/gds.log; exit 1; }
-	@mv $$@.tmp $$@
+	@mv $(BUILD)/$(1)/final.tmp.gds $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
