@@ -580,8 +580,35 @@ than the estimate by 12 um, because its four 704-bit list copies and the
 sort's comparators take more area than 20,000 average cells. The die
 follows from them as 2 x 132.192 + 84.348 + 2 x 11.88 + 12.96 + 18.47 =
 403.92 um in width and 2 x 83.16 + 3 x 11.88 = 201.96 um in height, a 2:1
-rectangle with 11.88 um channels. The clock tree will add about one point of
-utilization in each partition, and the outline is to be fixed at RTL freeze.
+rectangle with 11.88 um channels.
+
+The first routed pass (runs lane-route-3 and center-route-2) added the clock
+trees, hold buffers and repair of routing. Its standard-cell areas, measured
+on the routed databases by the project's own script (fill and decap cells
+excluded), are 4,085 um² in the lane and 4,942 um² in the center, which fill
+57.2% and 54.0% of the present rows. The outline for RTL freeze is derived
+from them below. The lane keeps its two tiles with their halos (3,614 um² of
+its core), the center its six line buffers, their halos and the gap between
+its columns (5,595 um²), and the columns and channels keep their widths.
+
+===============================  ===============  ===============  ==============
+Figure                           Lane             Center           Die
+===============================  ===============  ===============  ==============
+Cell area, routed (um²)          4,085            4,942
+Target utilization               54%              52%
+Rows needed (um²)                7,565            9,504
+Core needed (um²)                11,179           15,099
+Height (um)                      85.32            182.52           206.28
+Width (um)                       133.812          84.294           412.56
+===============================  ===============  ===============  ==============
+
+The lane height stays 4 rows past a multiple of 8 rows (316 rows), so that the
+list pins of lanes and center keep common tracks, and the center spans the
+height between the north and south channels. With 2:1 the die is then
+412.56 x 206.28 um. Its width holds 2 x 133.812 + 84.294 + 2 x 11.88 +
+31.43 um of columns = 407.11 um, and the 5.45 um left widen the east column.
+This pass kept the placed outline (403.92 x 201.96 um), so its lane is 3.2
+points above the target after routing.
 
 6.2  Arrangement
 ----------------

@@ -21,3 +21,22 @@ lane-clock-tree,pfu_lane,tree,132.192x83.16,50.5,0,-45.5,,not routed,3907.3,54.7
 lane-clock-tree,pfu_lane,cts,132.192x83.16,50.5,0,6.0,not read,not routed,4071.4,57.0,pfu_lane-clock-tree.rst
 center-clock-tree,pfu_center,tree,84.348x178.2,55.3,0,-59.2,,not routed,4835.0,52.8,pfu_center-clock-tree.rst
 center-clock-tree,pfu_center,cts,84.348x178.2,55.3,0,5.8,not read,not routed,4879.9,53.3,pfu_center-clock-tree.rst
+lane-route-1,pfu_lane,grt failed (DRT-0074),132.192x83.16,,,,,not routed,,,pfu_lane-route.rst
+lane-route-2,pfu_lane,grt,132.192x83.16,21.8,0,6.1,0,not routed,4080.9,57.1,pfu_lane-route.rst
+lane-route-2,pfu_lane,route stopped (iteration 4),132.192x83.16,,,,,15892,,,pfu_lane-route.rst
+lane-route-3,pfu_lane,grt,132.192x83.16,10.4,0,6.0,0,not routed,4085.0,57.2,pfu_lane-route.rst
+lane-route-3,pfu_lane,final,132.192x83.16,37.0,0,-3.7,0,0,4085.0,57.2,pfu_lane-route.rst
+center-route-1,pfu_center,grt,84.348x178.2,20.7,0,6.0,0,not routed,4922.5,53.8,pfu_center-route.rst
+center-route-1,pfu_center,route failed (DRT-0255),84.348x178.2,,,,,,,,pfu_center-route.rst
+center-route-2,pfu_center,grt,84.348x178.2,28.2,0,5.6,0,not routed,4941.6,54.0,pfu_center-route.rst
+center-route-2,pfu_center,final,84.348x178.2,23.5,0,-0.1,0,0,4941.6,54.0,pfu_center-route.rst
+top-cts-dev-1,pfu_top,tree,403.92x201.96,-180.9,-29635.6,-206.6,,not routed,3307.0,17.0,pfu_top-clock-tree.rst
+top-cts-dev-2,pfu_top,tree,403.92x201.96,-178.0,,-205.6,,not routed,,,pfu_top-clock-tree.rst
+top-cts-dev-3,pfu_top,tree,403.92x201.96,-139.5,-8381.4,-204.2,,not routed,,,pfu_top-clock-tree.rst
+top-cts-dev-4,pfu_top,cts failed (RSZ-0060),403.92x201.96,-170.5,-13683.7,-261.0,,not routed,3304.5,17.0,pfu_top-clock-tree.rst
+top-cts-dev-5,pfu_top,cts,403.92x201.96,-54.1,-994.5,6.0,,not routed,3559.6,18.3,pfu_top-clock-tree.rst
+top-cts-dev-6,pfu_top,cts,403.92x201.96,-86.4,-533.8,0.3,,not routed,3585.0,18.5,pfu_top-clock-tree.rst
+top-cts-dev-7,pfu_top,cts,403.92x201.96,-131.0,,5.9,,not routed,,,pfu_top-clock-tree.rst
+top-cts-dev-8,pfu_top,cts,403.92x201.96,-96.0,,-0.3,,not routed,,,pfu_top-clock-tree.rst
+top-route-1,pfu_top,cts,403.92x201.96,-6.2,-11.2,6.0,,not routed,3463.8,17.8,pfu_top-clock-tree.rst
+top-route-1,pfu_top,grt failed (DRT-0073),403.92x201.96,,,,,not routed,,,pfu_top-route.rst

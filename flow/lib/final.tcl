@@ -19,7 +19,20 @@ suppress_message STA 1212
 suppress_message STA 1140
 
 read_db $build_dir/route.odb
+
+# Spare gates are dont_touch, which global_connect passes over, so their
+# supply pins are tied while the flag is lifted
+set held {}
+foreach inst [[block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Hand-off files

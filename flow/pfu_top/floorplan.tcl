@@ -30,6 +30,40 @@ place_macro_at [[block] findInst u_lane2] $lane_x_west $lane_y_south MX
 place_macro_at [[block] findInst u_lane3] $lane_x_east $lane_y_south R180
 place_macro_at [lindex [insts_of_master pfu_center] 0] $center_x $center_y R0
 
+# A partition's pins lie on its own tracks, which fall between the top's
+# where its origin, or its far edge when mirrored, is off the track pitch.
+# The router then found no access to a few of them (DRT-0073), so each
+# partition moves up and right onto the top's M4 and M5 tracks. Every lane and
+# the center move the same way in y, so the list pins stay level.
+proc shift_to_track {inst layer_name axis} {
+  set grid [[block] findTrackGrid [[[block] getTech] findLayer $layer_name]]
+  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  foreach iterm [$inst getITerms] {
+    set geometry [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    if {[[$geometry getTechLayer] getName] ne $layer_name} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set center [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    foreach track $tracks {
+      if {$track >= $center} {
+        return [expr {$track - $center}]
+      }
+    }
+  }
+  return 0
+}
+
+foreach inst [concat [insts_of_master pfu_lane] [insts_of_master pfu_center]] {
+  set shift_x [shift_to_track $inst M5 x]
+  set shift_y [shift_to_track $inst M4 y]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+  $inst setPlacementStatus FIRM
+  utl::info FLW 25 "[$inst getName] moved [um $shift_x] um in x and [um $shift_y] um in y onto the top's tracks"
+}
+
 # ----------------------------------------------------------------------------
 # Histogram memories
 # ----------------------------------------------------------------------------
@@ -40,9 +74,12 @@ set banks [insts_of_master fakeregfile_128x64]
 set bank_width  [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
 set bank_x [snap [expr {$top_width - $core_margin - [lindex $macro_halo 0] - $bank_width}] [site_width]]
-set bank_y [snap [expr {($top_height - $hist_gap) / 2 - $bank_height}] [row_height]]
+# Pins are on M4 tracks where a bank's y is a multiple of both the row height
+# and the M4 pitch
+set macro_grid 2.16
+set bank_y [snap [expr {($top_height - $hist_gap) / 2 - $bank_height}] $macro_grid]
 place_macro_at [lindex $banks 0] $bank_x $bank_y R0
-place_macro_at [lindex $banks 1] $bank_x [snap [expr {$bank_y + $bank_height + $hist_gap}] [row_height]] R0
+place_macro_at [lindex $banks 1] $bank_x [snap [expr {$bank_y + $bank_height + $hist_gap}] $macro_grid] R0
 
 # ----------------------------------------------------------------------------
 # Pins
