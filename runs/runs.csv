@@ -40,3 +40,7 @@ top-cts-dev-7,pfu_top,cts,403.92x201.96,-131.0,,5.9,,not routed,,,pfu_top-clock-
 top-cts-dev-8,pfu_top,cts,403.92x201.96,-96.0,,-0.3,,not routed,,,pfu_top-clock-tree.rst
 top-route-1,pfu_top,cts,403.92x201.96,-6.2,-11.2,6.0,,not routed,3463.8,17.8,pfu_top-clock-tree.rst
 top-route-1,pfu_top,grt failed (DRT-0073),403.92x201.96,,,,,not routed,,,pfu_top-route.rst
+lane-signoff-1,pfu_lane,signoff whole (stale pending rows; spares without supply),132.192x83.16,37.0,,-3.7,0,0,4044.8,57.2,partitions-signoff.rst
+lane-signoff-2,pfu_lane,signoff whole,132.192x83.16,37.0,,-3.7,0,0,4044.8,57.2,partitions-signoff.rst
+center-signoff-1,pfu_center,signoff whole (stale pending rows; spares without supply),84.348x178.2,0.1,,-8.6,0,0,4838.4,54.0,partitions-signoff.rst
+center-signoff-2,pfu_center,signoff whole,84.348x178.2,0.1,,-8.6,0,0,4838.4,54.0,partitions-signoff.rst

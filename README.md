@@ -4,47 +4,56 @@ Telluride-PFU is the panoptic fusion unit of an automotive segmentation NPU, bui
 
 The unit is three hardened levels: the top `pfu_top` (stream ingress, registers, merge, histogram in two `fakeregfile_128x64`, majority, egress), one center partition `pfu_center` (six `fakeram_256x64` line buffers, peak sort) and four copies of the lane partition `pfu_lane` (two `fakeram7_64x256` tiles each, eight squared-distance units), placed R0, MY, MX and R180 around the center.
 
-<img src="runs/pfu_top-place.png" width="560" alt="pfu_top placed: four lanes around the tall center, ingress column west, histogram and egress column east">
+<img src="runs/pfu_lane-final.png" width="480" alt="pfu_lane routed: two tiles under the record edge, the west one turned R180, logic below and east">
 
-*`pfu_top` after placement (403.92 x 201.96 um), run top-final of runs/runs.csv.*
+*`pfu_lane` routed (132.192 x 83.16 um), run lane-route-3 of runs/runs.csv. The top's placement is in `runs/pfu_top-place.png`, the routed center in `runs/pfu_center-final.png`.*
 
 ## Status
 
-The trial netlist stage is closed: the RTL is complete at full size, the testbench passes on it, and every level is synthesized and placed on its designed floorplan with setup met at SS. Nothing is routed yet, so the design is **not signed off**. A whole `signoff run` has been tried only on the lane, where design, bench, coverage, mutants and size passed and every check of the final layout could not run for want of a routed database. Those checks are listed in `signoff/pending` at every level.
+This is the first full pass from the placed databases to GDS. Both partitions are routed with no router violation, streamed to GDS and have a whole `signoff run` report; the top is being routed. The design is **not signed off**: no level has SIGNOFF PASS.
 
-Figures below come from commit `cef256f` (the clock-tree rows from commit `1512acd`), from the runs named in the last column. Placement timing is at SS (0.63 V, 100 C) in the func mode with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty, ideal clocks and placement parasitics. Figures that depend on the memories rest on their typical-only views and are estimates.
+Figures below come from commit `784d687` (flow and RTL) and from the runs named in the last column. Sign-off figures are from `signoff run signoff/<level>.toml` without `--only` (runs lane-signoff-2 and center-signoff-2, reports in `build/signoff/<level>-full/`), with parasitics extracted from the routed layout, 5% OCV and both modes (func and shift) at SS, TT and FF. Figures that depend on the memories rest on their typical-only views and are estimates.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Main clock at SS, setup | 1.111 ns, WNS >= 0 at sign-off | placed: lane +70.0 ps, center +83.9 ps, top +0.4 ps (estimate) | lane-final, center-final, top-final (placement) |
-| Hold at FF | >= 0 | after the partitions' clock trees: lane +6.0 ps, center +5.8 ps (estimate, placement parasitics); top not run | lane-clock-tree, center-clock-tree |
-| Clock trees | slew <= 60 ps at TT, port registers within 30 ps of the mean | lane 51.1 ps and 20.5 ps, center 52.1 ps and 24.4 ps at SS (estimate); top not built | lane-clock-tree, center-clock-tree |
-| Throughput | >= 0.99 pixels per cycle | 1.0000 at the pixel port | bench run `test=workload` |
-| SLVT share | <= 28% of cells | 0% at every level | synth-counts |
-| Utilization | lanes 54%, center 52% | lane 54.1%, center 52.1% | lane-final, center-final |
-| Outline | 2:1 rectangle | 403.92 x 201.96 um | top-final |
-| Channels | <= 12 um | 11.88 um | top-final |
-| Cells (synthesized) | lane 20,000, center 20,000, top 10,000 (estimates) | lane 22,684, center 24,610, top 16,078 | synth-counts |
-| Spare cells | 3% of cell area, a spare within 25 um of every flop | lane 3.5%, center 3.8%, top 4.7%; worst distance 19 to 20 um | lane-final, center-final, top-final |
-| Routing layers | partitions M1 to M6, top to M7, a third of M7 reserved | set in the flow; 33.4% of the M7 tracks blocked | top-final (not routed) |
-| Static IR drop | 1% per partition, 2% top | not run | |
-| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 85.0%, lane 100% and 85.0% | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `signoff --only coverage` |
-| Scan | every flop on a chain, at most 1,000 a chain | every non-spare flop on a chain, longest 785; shift passes on all 24 chains of the three levels | runs/scan-shift.rst |
-| Reset, four-state | no control output unknown after reset | none unknown over 419 `clk` cycles | `make check-reset` |
+| Target | Required | Lane | Center | Top | Run |
+|---|---|---|---|---|---|
+| Setup at SS, func | >= 0 at 1.111 ns | +37.0 ps | +0.1 ps | +1.9 ps after the tree (placement parasitics); not routed yet | lane-signoff-2, center-signoff-2, top-route-2 |
+| Hold at FF | >= 0 | -3.7 ps (5 endpoints) | -8.6 ps (5 endpoints) | +0.1 ps after the tree | same |
+| Scan shift at 100 MHz | >= 0 | setup +3.770 ns, hold as func | setup +3.556 ns, hold as func | not run | same |
+| Clock pins | slew <= 60 ps at TT, port registers within 5% of the period | 57.2 ps, pass | 77.0 ps and 56.2 ps (3 of 2,965 registers), miss | `clk` flops within 127 ps at SS after the tree | same, top-route-2 |
+| Router violations | 0 | 0 | 0 | not routed | lane-route-3, center-route-2 |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass, pass | pass, pass | not run | lane-signoff-2, center-signoff-2 |
+| Static IR drop | 1% per partition, 2% top | VSS 1.04%, miss (VDD within) | 0.62%, pass | not run | same |
+| Power (workload) | reported | 21.8 mW (13.1 mW of it memories, estimate) | 40.2 mW (33.3 mW memories, estimate) | not run | same |
+| Throughput | >= 0.99 pixels per cycle | 1.0000 at the pixel port | | | bench run `test=workload` |
+| SLVT share | <= 28% of cells | 0% | 0% | 0% | own `cell_summary` at every stage |
+| Utilization | lanes 54%, center 52% | 54.0% placed, 57.2% routed, miss | 52.2% placed, 54.0% routed | | `scripts/check_floorplan.tcl` on place.odb and final.odb |
+| Outline | 2:1 rectangle | 132.192 x 83.16 um | 84.348 x 178.2 um | 403.92 x 201.96 um | outline for RTL freeze: 412.56 x 206.28 um, specification section 6.1 |
+| Channels | <= 12 um | | | 11.856 to 11.904 um | top-route-2 floorplan |
+| Cells (synthesized) | lane 20,000, center 20,000, top 10,000 (estimates) | 22,682 | 24,604 | 16,285 | signoff size check, synth-counts |
+| Spare cells | 3% of cell area, a spare within 25 um of every flop | 3.17%, 14.3 um | 3.62%, 16.0 um | placed, not measured routed | `scripts/check_floorplan.tcl` on final.odb |
+| Routing layers | partitions M1 to M6, top to M7, a third of M7 reserved | M6, pass | M6, pass | 33.4% of M7 tracks blocked | signoff routing, top floorplan |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 85.0% | 93.3% and 100% | top 90.0% and 95.0% | lane-signoff-2, center-signoff-2, CI |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 99.8% | same, CI |
+| Scan | every flop on a chain, at most 1,000 a chain | 8 chains, longest 506 | 8 chains, longest 785 | 8 chains | `scripts/check_floorplan.tcl`, runs/scan-shift.rst |
+| Reset, four-state | no control output unknown after reset | | | pass | `make check-reset` |
 
-The synthesized total is 131,424 cells against the plan's 110,000: the lanes are 13% above their estimate, the center 23% above and the top's own logic 61% above. The four 704-bit list copies of the center and the majority registers of the top are the main reasons. `NUM_DU` stays at 8, which is nearest to 20,000 cells a lane (4 gives 13,685) and is the only value that runs at one pixel per cycle.
+What is closed in this pass: routing, fill, extraction, GDS and hand-off views (abstract LEF, Liberty for slow, fast and typical corners each written in a session of its own, netlist, SPEF) of both partitions; their whole sign-off runs, in which design, bench, coverage, mutants, size, equivalence, RTL match, gate-level simulation, structure, crossings, placement, macros, grid, routing, antenna, corners, parasitics, constraints, exceptions, power, DRC and LVS pass; the top's clock tree balanced against the partitions' insertion delay; coverage in CI; the outline for RTL freeze.
 
-The partitions also have a clock tree (`make pfu_lane-cts pfu_center-cts`), built on the placement with hold repaired at FF; setup after the tree is lane +50.5 ps and center +55.3 ps at SS.
+Open, by class, each in `signoff/pending` with its figure:
 
-Open, in the order they will be worked: the top's clock tree, balanced against the partitions' views written after their trees; routing, GDS and the whole sign-off run of each level; hold at FF; IR drop; the partitions' typical-corner views for the top's whole run; the scan shift through the partitions' chains from the top; flat timing across the hierarchy; the B0 respin. The two thinnest setup paths at the top (+0.4 ps) are the camera IDs of both input streams, used before their first register in `top_ingress` and `top_list`.
+- Electrical: `scan_en` reaches every scan flop of a partition unbuffered (4,045 and 6,376 pins, 90 and 225 ns of slew at SS), because case analysis holds it constant and repair passes over it; a few scan ports reach flops with no port buffer, because the chains are stitched after `buffer_ports`.
+- Hold at FF after extraction: lane -3.7 ps, center -8.6 ps, 5 endpoints each. Repair at global route kept 6 ps of margin, which extraction used up.
+- Clocks: the center's routed tree has 13 clock pins at 77 ps of slew and 3 port registers 0.6 ps beyond the skew limit.
+- IR: the lane's VSS drops 1.04% against its 1% share.
+- Utilization: the routed lane is at 57.2% against 54%; the outline for RTL freeze in the specification corrects it.
+- Top: routing, GDS and the whole run are in progress (run top-route-2). The flat timing across the hierarchy and the IR split need the top's run, and the scripts for them and `make signoff`, which runs every level whole and the project's own checks, are not in this commit.
+- The center's flops are clocked 107 ps after the top's mean at SS, because no tap of the top's tree is early enough for the center's 296 ps insertion delay.
 
 Known weaknesses of the verification, found by reasoning and by the mutant runs:
 
 - The workload figure is measured at the pixel port, where the 128-record rings absorb the frame-boundary cost of a six-frame run (1.0000 there, 0.9973 from the first pixel to the last label beat), so a boundary regression would show only in a much longer run.
-- Eight mutants of the default draw were argued unobservable at the ports rather than killed: top 18, 28, 98, 107 and 108, lane 100, 103 and 104 (a reset value that no output shows, a memory clock inverted in a zero-delay simulation, a stale valid bit above the list count, the wake-up delay of the register responder, a width bit above the 11 bits read, a pass counter before the first record, result fields in idle cycles, and a tile conflict that needs two records for one lane within two cycles).
+- Nine mutants of the default draws were argued unobservable at the ports rather than killed: top 18, 28, 98, 107 and 108, lane 100, 103 and 104 (a reset value that no output shows, a memory clock inverted in a zero-delay simulation, a stale valid bit above the list count, the wake-up delay of the register responder, a width bit above the 11 bits read, a pass counter before the first record, result fields in idle cycles, and a tile conflict that needs two records for one lane within two cycles), and `u_ingress.head_settings[11]` stuck at 0, which turns the only legal width with bit 11 set (2048) into 0, whose low 11 bits every user of the width reads alike. The frames run now sends wide frames whose first heatmap beat waits in the skid buffer, which kills the neighbouring bits 7 to 10.
 - A register read open across `rst_n` can return the value from before the reset when the `clk` side had already answered; the interface document states it so.
-- The top's early sign-off run in CI reads no partition views, because the partitions have no typical-corner Liberty view yet.
 
 ## Use
 
@@ -56,9 +65,9 @@ The test command, which CI runs on a clean checkout, is
 make ci
 ```
 
-It runs `signoff run signoff/pfu_top.toml --only lock,design,bench,mutants`, the four-state reset check of `pfu_top` in Icarus (`scripts/reset_check.sh`) and its failing run on a copy without one output's reset, the lane flow from synthesis through placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check `scripts/check_floorplan.tcl` and its failing run on a copy with a rotated macro, and `signoff run --early` on every level (the lane on its placed database, the center and the top on their synthesized netlists).
+It runs `signoff run signoff/pfu_top.toml --only lock,design,bench,mutants,coverage`, the four-state reset check of `pfu_top` in Icarus (`scripts/reset_check.sh`) and its failing run on a copy without one output's reset, the lane flow from synthesis through placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check `scripts/check_floorplan.tcl` and its failing run on a copy with a rotated macro, and `signoff run --early` on every level (the lane on its placed database, the center and the top on their synthesized netlists). It takes about 15 minutes.
 
-Other targets: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-cts` and `-views` (partitions), `-utilization`, `-congestion` (a map from a global route of the placement), and `make all` for the top through placement. Stages rerun only when the content of their inputs changes. `build/` holds every result.
+Stages of a level: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt` (global route and repair), `-route` (fill and detailed route), `-final` (database, DEF, netlist, SPEF) and `-gds`; `make <partition>-views` writes the abstract LEF and the slow, fast and typical Liberty models from the routed partition. `-utilization` and `-congestion` report on the placement. Stages rerun only when the content of their inputs changes, and `build/` holds every result. A whole sign-off run of a level is `signoff run signoff/<level>.toml --out build/signoff/<level>-full`; the partitions go first, because the top reads their views and GDS.
 
 ## Contents
 
@@ -70,7 +79,7 @@ Other targets: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-c
 | `model/` | executable reference model |
 | `tests/cases/` | generated test cases with their generator `gen_cases.py` |
 | `constraints/` | SDC by level and mode (func, shift) |
-| `flow/` | synthesis script and Tcl flow library, with settings, floorplan, power-grid and placement files per level |
+| `flow/` | synthesis script and Tcl flow library, with settings, floorplan, power-grid, clock and routing files per level |
 | `scripts/` | the project's own checks |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration, the specification's locked limits, open items |
 | `doc/` | specification, interface and design review |
