@@ -292,4 +292,10 @@ scan-shift-bad: $(BUILD)/$(LEVEL)/place.odb
 	  grep -h "^FAIL" $(BUILD)/scan/$(LEVEL)/shift_bad.log; echo "scan-shift-bad: failed as it must"; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Whole sign-off and the project's own checks
+# ----------------------------------------------------------------------------
+
+include signoff.mk
+
 FORCE:

@@ -44,3 +44,5 @@ lane-signoff-1,pfu_lane,signoff whole (stale pending rows; spares without supply
 lane-signoff-2,pfu_lane,signoff whole,132.192x83.16,37.0,,-3.7,0,0,4044.8,57.2,partitions-signoff.rst
 center-signoff-1,pfu_center,signoff whole (stale pending rows; spares without supply),84.348x178.2,0.1,,-8.6,0,0,4838.4,54.0,partitions-signoff.rst
 center-signoff-2,pfu_center,signoff whole,84.348x178.2,0.1,,-8.6,0,0,4838.4,54.0,partitions-signoff.rst
+top-route-2,pfu_top,cts,403.92x201.96,1.9,0,0.1,,not routed,3460.7,18.0,pfu_top-route.rst
+top-route-2,pfu_top,grt stopped (hold repair),403.92x201.96,-217.5,-89025.8,-275.5,0,not routed,,,pfu_top-route.rst

@@ -15,12 +15,10 @@ fi
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BUILD_ROOT:-build}
+build_dir=$build/$level
 scan_dir=$build/scan/$level
 openroad=${OPENROAD:-openroad}
 cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-mkdir -p "$scan_dir"
-rm -f "$scan_dir"/scan_shift_dut.svh "$scan_dir"/scan_shift_stubs.v "$scan_dir"/scan_shift_broken.v \
-  "$scan_dir"/netlist.v "$scan_dir"/sim.vvp
 
 fail() {
   echo "$1"
@@ -28,18 +26,33 @@ fail() {
   exit 1
 }
 
+# SCAN_DB names another database of the level, such as its final one. The
+# trace reads place.odb under BUILD_DIR, so the file is linked under that name
+# into a folder of its own, which also takes the netlist.
+if [ -n "${SCAN_DB:-}" ]; then
+  [ -r "$SCAN_DB" ] || fail "FAIL  read             $SCAN_DB cannot be read"
+  scan_dir=$build/scan/$level-$(basename "$SCAN_DB" .odb)
+  build_dir=$scan_dir/database
+  mkdir -p "$build_dir"
+  ln -sfn "$(realpath "$SCAN_DB")" "$build_dir/place.odb"
+fi
+
+mkdir -p "$scan_dir"
+rm -f "$scan_dir"/scan_shift_dut.svh "$scan_dir"/scan_shift_stubs.v "$scan_dir"/scan_shift_broken.v \
+  "$scan_dir"/netlist.v "$scan_dir"/sim.vvp
+
 # ----------------------------------------------------------------------------
 # Trace and netlist
 # ----------------------------------------------------------------------------
 
-LEVEL=$level BUILD_DIR=$build/$level SCAN_DIR=$scan_dir TMPDIR=/tmp \
+LEVEL=$level BUILD_DIR=$build_dir SCAN_DIR=$scan_dir TMPDIR=/tmp \
   "$openroad" -no_init -exit scripts/scan_shift.tcl > "$scan_dir/trace.log" 2>&1
 trace_status=$?
 grep -E "^(PASS|FAIL|NOTE) |^SCAN TRACE|ERROR" "$scan_dir/trace.log"
 grep -q "^SCAN TRACE PASS" "$scan_dir/trace.log" || trace_status=1
 
 [ -s "$scan_dir/scan_shift_dut.svh" ] || fail "no bench written, see $scan_dir/trace.log"
-netlist=$build/$level/scan_shift.v
+netlist=$build_dir/scan_shift.v
 case ${SCAN_SHIFT_BREAK:-0} in
   0) ;;
   *) netlist=$scan_dir/scan_shift_broken.v ;;

@@ -55,7 +55,9 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
+if {$route_hold_margin ne "off"} {
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -46,7 +46,7 @@ Open, by class, each in `signoff/pending` with its figure:
 - Clocks: the center's routed tree has 13 clock pins at 77 ps of slew and 3 port registers 0.6 ps beyond the skew limit.
 - IR: the lane's VSS drops 1.04% against its 1% share.
 - Utilization: the routed lane is at 57.2% against 54%; the outline for RTL freeze in the specification corrects it.
-- Top: routing, GDS and the whole run are in progress (run top-route-2). The flat timing across the hierarchy and the IR split need the top's run, and the scripts for them and `make signoff`, which runs every level whole and the project's own checks, are not in this commit.
+- Top: routing, GDS and the whole run are in progress (run top-route-3, after top-route-2 was stopped in hold repair on global-route parasitics, see runs/pfu_top-route.rst). The project's own scripts for flat timing (`scripts/flat_timing.tcl`) and the IR split (`scripts/ir_split.py`), and `make signoff`, which runs every level whole and then every own check (`make signoff-scripts` runs the own checks alone), are in the repository but have not run on a routed top: their failing runs were seen only on the partitions' data with a stand-in top.
 - The center's flops are clocked 107 ps after the top's mean at SS, because no tap of the top's tree is early enough for the center's 296 ps insertion delay.
 
 Known weaknesses of the verification, found by reasoning and by the mutant runs:
