@@ -37,6 +37,8 @@ Figures below come from commit `784d687` (flow and RTL) and from the runs named 
 | Scan | every flop on a chain, at most 1,000 a chain | 8 chains, longest 506 | 8 chains, longest 785 | 8 chains | `scripts/check_floorplan.tcl`, runs/scan-shift.rst |
 | Reset, four-state | no control output unknown after reset | | | pass | `make check-reset` |
 
+The project's own checks (`make signoff-scripts`, run own-checks-1 on commit `19cd2ea`) gave: four-state reset check pass; floorplan and scan check on the routed databases pass for the center and fail for the lane on utilization alone (57.2%); scan shift through every chain of the routed lane and center pass; the top's floorplan, scan-shift, IR-split and flat-timing items fail because the top has no routed database yet.
+
 What is closed in this pass: routing, fill, extraction, GDS and hand-off views (abstract LEF, Liberty for slow, fast and typical corners each written in a session of its own, netlist, SPEF) of both partitions; their whole sign-off runs, in which design, bench, coverage, mutants, size, equivalence, RTL match, gate-level simulation, structure, crossings, placement, macros, grid, routing, antenna, corners, parasitics, constraints, exceptions, power, DRC and LVS pass; the top's clock tree balanced against the partitions' insertion delay; coverage in CI; the outline for RTL freeze.
 
 Open, by class, each in `signoff/pending` with its figure:
