@@ -76,3 +76,20 @@ hold miss beyond the repaired margin, so the estimate of global routing is
 suspect. The top now skips hold repair at global route
 (``route_hold_margin off``) and leaves hold to the extracted database
 (run top-route-3).
+
+3. Third run
+------------
+
+Run top-route-3 repaired setup at global route and left hold alone. Its
+detailed route ended with 0 violations, and on the flow's own extraction
+(``flow/lib/final.tcl``, slow and fast corners) setup was -331.8 ps
+(TNS -11212 ps) and hold -259.1 ps. The worst setup paths
+run into the record pins of ``u_lane1`` (``north_data[49]_reg`` to
+``u_lane1/rec_data[49]``, -331.8 ps), whose wires the global route had
+already estimated at over 1 ns, and from the second histogram bank into
+``count_value`` (-156.6 ps). The worst hold paths, left unrepaired, run from
+``scan_in[3]`` into ``end_map[7]_reg`` (-259.1 ps) and into the second bank's
+write data (-246.0 ps), where the bank's clock chain and the top's tree
+disagree. The top's
+whole sign-off run has not been made on this database.
+

@@ -47,3 +47,4 @@ center-signoff-2,pfu_center,signoff whole,84.348x178.2,0.1,,-8.6,0,0,4838.4,54.0
 top-route-2,pfu_top,cts,403.92x201.96,1.9,0,0.1,,not routed,3460.7,18.0,pfu_top-route.rst
 top-route-2,pfu_top,grt stopped (hold repair),403.92x201.96,-217.5,-89025.8,-275.5,0,not routed,,,pfu_top-route.rst
 own-checks-1,all,make signoff-scripts (6 of 10 items not passed; top not routed),,,,,,,,,partitions-signoff.rst
+top-route-3,pfu_top,final,403.92x201.96,-331.8,-11212.3,-259.1,0,0,3619.7,18.8,pfu_top-route.rst

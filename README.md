@@ -10,17 +10,17 @@ The unit is three hardened levels: the top `pfu_top` (stream ingress, registers,
 
 ## Status
 
-This is the first full pass from the placed databases to GDS. Both partitions are routed with no router violation, streamed to GDS and have a whole `signoff run` report; the top is being routed. The design is **not signed off**: no level has SIGNOFF PASS.
+This is the first full pass from the placed databases to GDS. Both partitions are routed with no router violation, streamed to GDS and have a whole `signoff run` report. The top is routed (0 router violations) and streamed to GDS, but has no whole sign-off run yet. The design is **not signed off**: no level has SIGNOFF PASS.
 
-Figures below come from commit `784d687` (flow and RTL) and from the runs named in the last column. Sign-off figures are from `signoff run signoff/<level>.toml` without `--only` (runs lane-signoff-2 and center-signoff-2, reports in `build/signoff/<level>-full/`), with parasitics extracted from the routed layout, 5% OCV and both modes (func and shift) at SS, TT and FF. Figures that depend on the memories rest on their typical-only views and are estimates.
+Figures below come from commit `784d687` (flow and RTL of the partitions and the top's tree) and commit `19cd2ea` (the top's routing), and from the runs named in the last column. Sign-off figures are from `signoff run signoff/<level>.toml` without `--only` (runs lane-signoff-2 and center-signoff-2, reports in `build/signoff/<level>-full/`), with parasitics extracted from the routed layout, 5% OCV and both modes (func and shift) at SS, TT and FF. Figures that depend on the memories rest on their typical-only views and are estimates.
 
 | Target | Required | Lane | Center | Top | Run |
 |---|---|---|---|---|---|
-| Setup at SS, func | >= 0 at 1.111 ns | +37.0 ps | +0.1 ps | +1.9 ps after the tree (placement parasitics); not routed yet | lane-signoff-2, center-signoff-2, top-route-2 |
-| Hold at FF | >= 0 | -3.7 ps (5 endpoints) | -8.6 ps (5 endpoints) | +0.1 ps after the tree | same |
+| Setup at SS, func | >= 0 at 1.111 ns | +37.0 ps | +0.1 ps | -331.8 ps on the flow's own extraction (run top-route-3; +1.9 ps after the tree) | lane-signoff-2, center-signoff-2, top-route-3 |
+| Hold at FF | >= 0 | -3.7 ps (5 endpoints) | -8.6 ps (5 endpoints) | -259.1 ps on the flow's own extraction (hold not repaired after the tree) | same |
 | Scan shift at 100 MHz | >= 0 | setup +3.770 ns, hold as func | setup +3.556 ns, hold as func | not run | same |
 | Clock pins | slew <= 60 ps at TT, port registers within 5% of the period | 57.2 ps, pass | 77.0 ps and 56.2 ps (3 of 2,965 registers), miss | `clk` flops within 127 ps at SS after the tree | same, top-route-2 |
-| Router violations | 0 | 0 | 0 | not routed | lane-route-3, center-route-2 |
+| Router violations | 0 | 0 | 0 | 0 | lane-route-3, center-route-2, top-route-3 |
 | DRC, LVS | kit deck, no class beyond a stock block's | pass, pass | pass, pass | not run | lane-signoff-2, center-signoff-2 |
 | Static IR drop | 1% per partition, 2% top | VSS 1.04%, miss (VDD within) | 0.62%, pass | not run | same |
 | Power (workload) | reported | 21.8 mW (13.1 mW of it memories, estimate) | 40.2 mW (33.3 mW memories, estimate) | not run | same |
@@ -48,7 +48,7 @@ Open, by class, each in `signoff/pending` with its figure:
 - Clocks: the center's routed tree has 13 clock pins at 77 ps of slew and 3 port registers 0.6 ps beyond the skew limit.
 - IR: the lane's VSS drops 1.04% against its 1% share.
 - Utilization: the routed lane is at 57.2% against 54%; the outline for RTL freeze in the specification corrects it.
-- Top: routing, GDS and the whole run are in progress (run top-route-3, after top-route-2 was stopped in hold repair on global-route parasitics, see runs/pfu_top-route.rst). The project's own scripts for flat timing (`scripts/flat_timing.tcl`) and the IR split (`scripts/ir_split.py`), and `make signoff`, which runs every level whole and then every own check (`make signoff-scripts` runs the own checks alone), are in the repository but have not run on a routed top: their failing runs were seen only on the partitions' data with a stand-in top.
+- Top: routed and streamed to GDS (run top-route-3, after top-route-2 was stopped in hold repair on global-route parasitics, see runs/pfu_top-route.rst), with setup -331.8 ps (TNS -11212 ps) and hold -259.1 ps at FF on the flow's own extraction; its whole sign-off run has not been made. The project's own scripts for flat timing (`scripts/flat_timing.tcl`) and the IR split (`scripts/ir_split.py`), and `make signoff`, which runs every level whole and then every own check (`make signoff-scripts` runs the own checks alone), are in the repository but have not run on a routed top: their failing runs were seen only on the partitions' data with a stand-in top.
 - The center's flops are clocked 107 ps after the top's mean at SS, because no tap of the top's tree is early enough for the center's 296 ps insertion delay.
 
 Known weaknesses of the verification, found by reasoning and by the mutant runs:
