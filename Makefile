@@ -206,7 +206,7 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(FLOW)/lib/gds.py $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final.gds)
 	@echo "klayout $(1) gds"
-	@GDS_LEF_FILES="$(KIT_LEFS) $(foreach memory,$($(1)_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) \
+	@GDS_BLOCKS="$($(1)_BLOCKS)" GDS_LEF_FILES="$(KIT_LEFS) $(foreach memory,$($(1)_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) \
 	  $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(block).lef)" \
 	  GDS_CELL_FILES="$(KIT_GDS) $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final.gds)" \
 	  $(PYTHON_EXE) $(FLOW)/lib/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/$(1)/final.def $(1) $(BUILD)/$(1)/final.tmp.gds \

@@ -8,6 +8,23 @@ import sys
 import klayout.db as db
 
 
+def block_sizes(lef_files, names):
+    sizes = {}
+    for lef_file in lef_files:
+        macro = None
+        with open(lef_file) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro in names:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    missing = [name for name in names if name not in sizes]
+    if missing:
+        sys.exit(f"ERROR no SIZE in the LEF files for {' '.join(missing)}")
+    return sizes
+
+
 def main():
     tech_file, def_file, top_name, out_file = sys.argv[1:5]
     lef_files = os.environ["GDS_LEF_FILES"].split()
@@ -22,6 +39,21 @@ def main():
     layout = db.Layout()
     layout.read(def_file, options)
     top = layout.cell(top_name)
+
+    # The DEF reader puts a hardened partition's origin at its DEF location
+    # whatever its orientation, so a mirrored or turned copy lands outside its
+    # place. Each copy is moved until its outline starts at that location.
+    blocks = block_sizes(lef_files, os.environ.get("GDS_BLOCKS", "").split())
+    for inst in list(top.each_inst()):
+        if inst.cell.name not in blocks:
+            continue
+        width, height = blocks[inst.cell.name]
+        outline = db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
+        placed = inst.trans * outline
+        shift = db.Vector(inst.trans.disp.x - placed.left, inst.trans.disp.y - placed.bottom)
+        if shift.x != 0 or shift.y != 0:
+            inst.transform(db.Trans(shift))
+            print(f"moved {inst.cell.name} at {inst.trans.disp} by {shift}")
 
     # The DEF reader draws every cell from its LEF, so each is emptied and
     # filled again from the kit's layout or the partition's own GDS. Vias stay.
