@@ -44,8 +44,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 # Partitions
 # ----------------------------------------------------------------------------
 
+# With the placement halo of 0.54 um the channel's M5 straps stopped short of
+# the rail next to a partition, and that VSS rail fed 297 cells from its far
+# ends (13.6% of drop). Straps now run to within one row of the partition.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {pfu_lane pfu_center} \
-  -orient {R0 MY MX R180} -halo $macro_halo
+  -orient {R0 MY MX R180} -halo [list [lindex $macro_halo 0] 0.27]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # ----------------------------------------------------------------------------
