@@ -413,6 +413,16 @@ Timing is signed off in two modes. The ``func`` mode holds ``scan_en`` and
 clocks at 100 MHz (10 ns). Setup is checked at SS (0.63 V, 100 C) and hold at
 SS and FF, with 33 ps setup and 8 ps hold uncertainty and 5% OCV.
 
+At the top no clock wire crosses a partition, because the partitions block M1
+to M6 and such a wire is routed around them. The top's flops are grouped by
+channel, and by pieces of at most 50 um along it, and each piece has a tree of
+its own. A root buffer beside the ``clk`` pin feeds every piece, partition,
+histogram memory and clock gate through its own chain of repeaters, one every
+60 um along the channel centerlines. Extra stages beside the root set each
+chain's delay, so that its arrival plus the latency behind its pin equals the
+latest of them. That latency is a partition's insertion delay from its slow
+timing view, the tree of a piece or gate, and nothing for a memory.
+
 The only crossings between the clocks are the register handshake, its address,
 data and read data (held stable while the handshake level is up), and the two
 resets. The synchronizers are ``pfu_sync`` (two flops, no reset).

@@ -152,3 +152,87 @@ setup and SS hold) and, where the run went on, after repair.
 Most of the remaining setup and hold misses of these runs were paths into
 and out of the center, whose placement-based view claimed 388 ps of insertion
 delay that no tap could meet, and the top's scan ports.
+
+3. Trees kept in the channels
+-----------------------------
+
+After routing (run top-route-3) the top's ``clk`` flops spread over 735 ps
+at SS, where the tree stage had shown 127 ps. The tree's root stood in the
+channel east of the center, fed from the clock pin in the west channel, and
+every tap chain and upper tree net ran straight across the center or a lane
+in the estimate. The partitions block M1 to M6, so the router took each such
+net around the partition::
+
+   clk_regs root    clkbuf_regs_0_clk at (242.9, 100.7), fed by wire8045 at (155.2, 93.2)
+   net8037          88 um apart across the center, 101.7 ps of wire delay at SS
+   clknet_4_15__leaf_clk_regs   373.9 um routed for 8 pins
+
+``flow/pfu_top/clock.tcl`` now keeps every clock net of the top inside one
+channel. The top's flops are grouped by channel (west and east columns, the
+two channels beside the center, north, south and the two halves of the
+middle channel) and by 50 um pieces along it. Each piece gets a buffer at
+its flops' centroid and a tree of its own (``clock_tree_synthesis
+-clk_nets``), and so does each clock gate's output and ``reg_clk``. A root
+buffer beside the ``clk`` pin then feeds every piece, partition, memory and
+clock gate through a chain of repeaters every 60 um along the channel
+centerlines: along the south channel, up a column, and along the
+destination's channel. Extra stages beside the root make each chain's
+arrival plus the latency behind its pin meet the latest of them, over five
+rounds, with the latency behind a piece or gate measured with its chain in
+place.
+
+These development runs were made on scratch copies of the top's placement,
+with the routed partitions' views of commit ``d8e1bf2``. Figures are after
+the tree and its repair, on placement parasitics, SS unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup (ps)
+     - Hold at FF (ps)
+     - ``clk`` flop range SS / FF (ps)
+     - Worst clock slew at TT (ps)
+     - Partitions against the flops' mean (ps)
+   * - top-cts-ch-1
+     - a tree per channel, latency behind measured before the chains
+     - -19.4
+     - +1.2
+     - 131.0 / 73.5
+     - 126.8
+     - +105.7 to +130.0
+   * - top-cts-ch-2
+     - latency behind measured in every round
+     - +0.2
+     - +5.8
+     - 46.6 / 49.7
+     - 126.6
+     - -17.1 to +3.5
+   * - top-cts-ch-3
+     - channels cut into 50 um pieces
+     - -0.2
+     - +6.0
+     - 62.5 / 25.6
+     - 23.6
+     - -19.1 to +21.5
+
+In top-cts-ch-1 a piece's latency was measured while its buffer hung on the
+unbuffered clock net, whose slow input edge added about 100 ps, so the
+chains aimed 100 ps late. In top-cts-ch-2 the trees of the north and south
+channels had leaves 190 um long (``clknet_leaf_17_clk_region_south``, 19
+pins from x = 59.6 to 249.7 um), which the 50 um pieces removed.
+
+The placement of top-cts-ch-2 was taken on through global route (run
+top-grt-ch-2). The chains kept their estimate there, 21 to 30 ps a stage
+with no long wire, hold repair needed 300 endpoints and ended at +4.8 ps,
+and setup was -382.8 ps (TNS -840.5 ps) on the record bus into
+``u_lane1/rec_data``, whose registers sat beside ``u_lane0``. An inclusive
+region for the 207 registers of each record bus in the channel over the
+center was then tried in the floorplan (run top-gpl-region-1). Global
+placement diverged on the region's own problem of 956 um2 in 8 x 2 bins::
+
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being -nan.
+
+It diverged again with an initial density penalty of 1e-5 in place of the
+default 8e-5, so the region was dropped and the record bus stays open.

@@ -48,3 +48,11 @@ top-route-2,pfu_top,cts,403.92x201.96,1.9,0,0.1,,not routed,3460.7,18.0,pfu_top-
 top-route-2,pfu_top,grt stopped (hold repair),403.92x201.96,-217.5,-89025.8,-275.5,0,not routed,,,pfu_top-route.rst
 own-checks-1,all,make signoff-scripts (6 of 10 items not passed; top not routed),,,,,,,,,partitions-signoff.rst
 top-route-3,pfu_top,final,403.92x201.96,-331.8,-11212.3,-259.1,0,0,3619.7,18.8,pfu_top-route.rst
+top-signoff-1,pfu_top,signoff whole stopped in drc (database of top-route-3),403.92x201.96,-331.8,,-246.0,0,not read,,,pfu_top-signoff-1.rst
+top-cts-ch-1,pfu_top,cts (scratch),403.92x201.96,-19.4,-119.8,1.2,,not routed,3536.5,18.4,pfu_top-clock-tree.rst
+top-cts-ch-2,pfu_top,cts (scratch),403.92x201.96,0.2,0,5.8,,not routed,3461.0,18.0,pfu_top-clock-tree.rst
+top-grt-ch-2,pfu_top,grt (scratch),403.92x201.96,-382.8,-840.5,4.8,0,not routed,3631.0,18.9,pfu_top-clock-tree.rst
+top-cts-ch-3,pfu_top,cts (scratch),403.92x201.96,-0.2,-0.2,6.0,,not routed,3606.6,,pfu_top-clock-tree.rst
+lane-eco-1,pfu_lane,eco detailed route stopped (685398 violations in the first pass),132.192x83.16,37.0,0,-3.7,,not read,,,partitions-eco.rst
+lane-eco-2,pfu_lane,eco detailed route crashed (checkConnectivity on scan_in[6]),132.192x83.16,37.0,0,-3.7,,not read,,,partitions-eco.rst
+top-gpl-region-1,pfu_top,gpl failed (GPL-0304 in the record-bus region),403.92x201.96,,,,,not routed,,,pfu_top-clock-tree.rst

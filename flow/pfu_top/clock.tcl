@@ -35,34 +35,176 @@ set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
 set cells_before [llength [[block] getInsts]]
 
 # ----------------------------------------------------------------------------
-# Clock trees
+# Channels
 # ----------------------------------------------------------------------------
 
-# With the partitions on the tree as sinks with insertion delay, the builder
-# delayed the whole register tree by about 300 ps to match them. The
-# partitions and the histogram memories therefore leave the root, and the
-# tree is built for the top's own registers first.
-set memory_pins {}
+# No clock wire may cross a partition. The partitions block M1 to M6, so such
+# a wire is routed around them, up to 300 um longer than the tree builder
+# assumed, and the routed top spread its flops over 735 ps. Every clock net of
+# the top therefore stays inside one channel. The top's flops get one tree per
+# piece of a channel, and each tree, partition, memory and clock gate is fed
+# from a root beside the clock pin by its own chain of repeaters along the
+# channels.
+set banks [insts_of_master fakeregfile_128x64]
+set bank_left [um [[[lindex $banks 0] getBBox] xMin]]
+set lane_east_right [expr {$lane_x_east + $lane_width}]
+set column_x [dict create \
+  west [expr {$west_column / 2}] \
+  vcW  [expr {$lane_x_west + $lane_width + $channel / 2}] \
+  vcE  [expr {$center_x + $center_width + $channel / 2}] \
+  east [expr {($lane_east_right + $bank_left) / 2}]]
+set row_y [dict create \
+  south [expr {$channel / 2}] \
+  mid   [expr {$lane_y_south + $lane_height + $channel / 2}] \
+  north [expr {$lane_y_north + $lane_height + $channel / 2}]]
+
+# Pins on a partition's edge count to the channel outside it
+proc channel_of {x y} {
+  global west_column lane_x_west lane_x_east lane_width lane_height lane_y_south lane_y_north
+  global center_x center_width
+  set edge 0.2
+  if {$x <= $west_column + $edge} {
+    return west
+  }
+  if {$x >= $lane_x_east + $lane_width - $edge} {
+    return east
+  }
+  if {$y <= $lane_y_south + $edge} {
+    return south
+  }
+  if {$y >= $lane_y_north + $lane_height - $edge} {
+    return north
+  }
+  if {$x >= $lane_x_west + $lane_width - $edge && $x <= $center_x + $edge} {
+    return vcW
+  }
+  if {$x >= $center_x + $center_width - $edge && $x <= $lane_x_east + $edge} {
+    return vcE
+  }
+  return [expr {$x < $center_x ? "midW" : "midE"}]
+}
+
+proc nearest_column {x names} {
+  global column_x
+  set best [lindex $names 0]
+  foreach name $names {
+    if {abs([dict get $column_x $name] - $x) < abs([dict get $column_x $best] - $x)} {
+      set best $name
+    }
+  }
+  return [dict get $column_x $best]
+}
+
+# Corners of the way from the root along the south channel, up a column and
+# along the destination's channel
+proc channel_path {x y} {
+  global column_x row_y root_x
+  set south [dict get $row_y south]
+  set points [list [list $root_x $south]]
+  set region [channel_of $x $y]
+  switch $region {
+    south {
+    }
+    west - vcW - vcE - east {
+      set column [dict get $column_x $region]
+      lappend points [list $column $south] [list $column $y]
+    }
+    north {
+      set column [nearest_column $x {west vcW vcE east}]
+      lappend points [list $column $south] [list $column [dict get $row_y north]] \
+        [list $x [dict get $row_y north]]
+    }
+    midW - midE {
+      set names [expr {$region eq "midW" ? {west vcW} : {vcE east}}]
+      set column [nearest_column $x $names]
+      lappend points [list $column $south] [list $column [dict get $row_y mid]] \
+        [list $x [dict get $row_y mid]]
+    }
+  }
+  lappend points [list $x $y]
+  return $points
+}
+
+# ----------------------------------------------------------------------------
+# Trees of the top's flops, one per channel
+# ----------------------------------------------------------------------------
+
+# Partitions, memories and clock gates leave the clock net, to be fed by
+# chains once the trees stand
+set clock_net [[block] findNet clk]
+set destinations {}
 foreach memory [insts_of_master fakeregfile_128x64] {
   foreach pin_name {rclk wclk} {
     set iterm [$memory findITerm $pin_name]
-    lappend memory_pins $iterm
     $iterm disconnect
+    lappend destinations [list $iterm memory]
   }
 }
-set partition_pins {}
 foreach partition $partitions {
   foreach inst [insts_of_master $partition] {
     set iterm [$inst findITerm clk]
-    lappend partition_pins $iterm [$iterm getNet]
     $iterm disconnect
+    lappend destinations [list $iterm partition]
   }
 }
+foreach gate [insts_of_master ICG*] {
+  set iterm [$gate findITerm CLK]
+  $iterm disconnect
+  lappend destinations [list $iterm gate]
+}
+
+# A tree over a whole channel left leaves 190 um long with 126 ps of slew,
+# so each channel is cut into pieces of at most 50 um along it
+set piece_length 50.0
+set region_sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  set region [channel_of [um $x] [um $y]]
+  set along [expr {$region in {south north midW midE} ? [um $x] : [um $y]}]
+  dict lappend region_sinks ${region}_[expr {int($along / $piece_length)}] $iterm
+}
+
+set tree_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tree_nets {}
+foreach region [dict keys $region_sinks] {
+  set sinks [dict get $region_sinks $region]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create [block] $tree_master clkbuf_region_$region]
+  $buffer setLocation [expr {int($sum_x / [llength $sinks])}] [expr {int($sum_y / [llength $sinks])}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create [block] clk_region_$region]
+  $net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  lappend tree_nets clk_region_$region
+  lappend destinations [list [$buffer findITerm A] region]
+  utl::info FLW 26 "piece $region: [llength $sinks] clock pins"
+}
+
+# The builder looks nets up by plain names, which the gated nets lack
+set gate_index 0
+foreach gate [insts_of_master ICG*] {
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated rename clk_gated_$gate_index
+  lappend tree_nets clk_gated_$gate_index
+  incr gate_index
+}
+lappend tree_nets [[[port_bterm reg_clk] getNet] getName]
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -apply_ndr root_only -repair_clock_nets -dont_use_dummy_load
+  -apply_ndr root_only -dont_use_dummy_load
 
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -70,39 +212,37 @@ read_sdc_strict [sdc_file]
 
 # The builder left a reg_clk leaf under the register pins with 290 ps of slew
 # at TT, so every tree buffer whose loads see more than 45 ps is upsized
-set typical [sta::find_scene typ]
-set upsized 0
-foreach inst [[block] getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set worst 0.0
-  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$sink isOutputSignal]} {
+proc upsize_clock_buffers {} {
+  set typical [sta::find_scene typ]
+  set upsized 0
+  foreach inst [[block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
       continue
     }
-    set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-    set slew [[lindex [$pin vertices] 0] slew_scenes_string rise [list $typical] max 0 3]
-    set worst [expr {max($worst, $slew)}]
+    set worst 0.0
+    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      set slew [[lindex [$pin vertices] 0] slew_scenes_string rise [list $typical] max 0 3]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > 45.0 && [[$inst getMaster] getName] ne "BUFx16f_ASAP7_75t_L"} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+      incr upsized
+    }
   }
-  if {$worst > 45.0 && [[$inst getMaster] getName] ne "BUFx16f_ASAP7_75t_L"} {
-    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-    incr upsized
-  }
+  utl::info FLW 24 "$upsized clock buffers upsized for slew"
 }
-utl::info FLW 24 "$upsized clock buffers upsized for slew"
 
+upsize_clock_buffers
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Taps for partitions and clock gates
+# Latency behind each destination
 # ----------------------------------------------------------------------------
 
-# The builder clocked the gated branches about 190 ps ahead of the register
-# tree, a partition's flops come its insertion delay after its pin, and a
-# memory on a crowded leaf was clocked 170 ps late. Each such pin is therefore
-# fed from the tap of the register tree whose arrival, plus the latency behind
-# the pin, meets the mean of the top's flops.
 proc view_insertion {partition} {
   set text [exec cat $::env(BUILD_ROOT)/$partition/${partition}_slow.lib]
   if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> late]} {
@@ -124,121 +264,180 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, $count)}]
 }
 
-# Flops behind a clock gate, on the gated net or the nets that the builder
-# named after it
-proc gated_sinks {gate flop_pins} {
-  set gated [string map {\\ {}} [[[$gate findITerm GCLK] getNet] getName]]
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Flops reached from a pin through clock buffers only
+proc sinks_behind {iterm} {
   set sinks {}
-  foreach pin $flop_pins {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    if {$net eq $gated || [string range $net end-[string length $gated] end] eq "_$gated"} {
-      lappend sinks $pin
+  set inst [$iterm getInst]
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set nets [list [[$inst findITerm $output] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      set master [[[$sink getInst] getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend sinks [sta_pin $sink]
+      } elseif {[string match BUF* $master] && [[$sink getMTerm] getName] eq "A"} {
+        lappend nets [[[$sink getInst] findITerm Y] getNet]
+      }
     }
   }
   return $sinks
 }
 
-# A buffer beside the tap drives the way to the pin, repeated every 60 um, so
-# that the tap's own net gains one short input and the long wire keeps sharp
-# edges. Taps are ranked by their arrival plus an estimate for that chain.
-proc feed_from_tap {iterm target} {
-  global taps
-  set repeat 60.0
-  set name [[$iterm getInst] getName]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set ranked {}
-  foreach tap $taps {
-    set arrival [get_property [get_pins [$tap getName]/Y] arrival_max_rise]
-    lassign [$tap getLocation] x y
-    set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set estimate [expr {$arrival + 30.0 * (1 + int($distance / $repeat)) + 0.1 * $distance}]
-    lappend ranked [list [expr {abs($estimate - $target)}] $tap]
+# A gate's or a channel tree's latency is measured with its chain in place,
+# because the slew at its input changes it
+proc latency_behind {destination} {
+  lassign $destination iterm kind
+  switch $kind {
+    memory {
+      return 0.0
+    }
+    partition {
+      return [view_insertion [[[$iterm getInst] getMaster] getName]]
+    }
   }
-  set best_tap [lindex [lsort -real -index 0 $ranked] 0 1]
+  set latency [expr {[mean_arrival [sinks_behind $iterm]] - [get_property [sta_pin $iterm] arrival_max_rise]}]
+  if {![string is double -strict $latency] || abs($latency) > 1e6} {
+    utl::error FLW 29 "no latency behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($latency)"
+  }
+  return $latency
+}
 
-  # Buffers go along the x leg first, then the y leg
-  lassign [$best_tap getLocation] tap_x tap_y
-  set leg_x [expr {$pin_x - $tap_x}]
-  set leg_y [expr {$pin_y - $tap_y}]
-  set length [expr {abs($leg_x) + abs($leg_y)}]
-  set count [expr {1 + int([um $length] / $repeat)}]
-  set net [[$best_tap findITerm Y] getNet]
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set base [regsub -all {[^A-Za-z0-9_]+} tap_${name}_[[$iterm getMTerm] getName] _]
+# ----------------------------------------------------------------------------
+# Root and chains
+# ----------------------------------------------------------------------------
+
+set clock_box [[port_bterm clk] getBBox]
+set root_x [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+set root [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_root]
+$root setLocation [dbu $root_x] [dbu [dict get $row_y south]]
+$root setPlacementStatus PLACED
+set root_net [odb::dbNet_create [block] clk_root]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $root_net
+
+# A chain has a repeater every 60 um of its way, and extra stages beside the
+# root where its destination needs a later clock
+proc build_chain {iterm index extra} {
+  global root_net
+  set repeat 60.0
+  set stage_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set points [channel_path [um $pin_x] [um $pin_y]]
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set count [expr {max(1, int(ceil($length / $repeat)))}]
+  lassign [lindex $points 0] root_x root_y
+  set spots {}
+  for {set step 0} {$step < $extra} {incr step} {
+    lappend spots [list $root_x $root_y $delay_master]
+  }
   for {set step 0} {$step < $count} {incr step} {
     set along [expr {$length * $step / $count}]
-    if {$along <= abs($leg_x)} {
-      set x [expr {$tap_x + ($leg_x < 0 ? -$along : $along)}]
-      set y $tap_y
-    } else {
-      set x $pin_x
-      set y [expr {$tap_y + ($leg_y < 0 ? -1 : 1) * ($along - abs($leg_x))}]
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] x0 y0
+      lassign [lindex $points $i] x1 y1
+      set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$along <= $piece || $i == [llength $points] - 1} {
+        set fraction [expr {$piece > 0 ? min(1.0, $along / $piece) : 0.0}]
+        lappend spots [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $stage_master]
+        break
+      }
+      set along [expr {$along - $piece}]
     }
-    set buffer [odb::dbInst_create [block] $master clkbuf_${base}_$step]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  }
+  set net $root_net
+  set step 0
+  foreach spot $spots {
+    lassign $spot x y master
+    set buffer [odb::dbInst_create [block] $master clkbuf_chain_${index}_$step]
+    $buffer setLocation [dbu $x] [dbu $y]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create [block] clknet_${base}_$step]
+    set net [odb::dbNet_create [block] clknet_chain_${index}_$step]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
+    incr step
   }
   $iterm disconnect
   $iterm connect $net
-  utl::info FLW 23 "$name/[[$iterm getMTerm] getName] from [$best_tap getName] through $count buffers, aiming at [format %.1f $target] ps"
 }
 
-set register_pins {}
-foreach pin [get_pins -of_objects [get_cells * -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
-  if {[string match *_clk_regs [get_full_name [get_nets -of_objects $pin]]]} {
-    lappend register_pins $pin
-  }
-}
-set top_mean [mean_arrival $register_pins]
-
-set taps {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[regexp {^clkbuf_[^.]*_clk(_regs)?$} $name] && ![string match *reg_clk* $name]} {
-    lappend taps $inst
-  }
-}
-
-set flop_pins [get_pins -of_objects [get_cells * -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
-foreach gate [insts_of_master ICG*] {
-  set sinks [gated_sinks $gate $flop_pins]
-  set behind [expr {[mean_arrival $sinks] - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
-  feed_from_tap [$gate findITerm CLK] [expr {$top_mean - $behind}]
-}
-
-# A memory is clocked at the mean, so that its read and write paths share
-# the period as they did with ideal clocks
-foreach iterm $memory_pins {
-  feed_from_tap $iterm $top_mean
-}
-
-foreach {iterm root} $partition_pins {
-  $iterm connect $root
-  set partition [[[$iterm getInst] getMaster] getName]
-  feed_from_tap $iterm [expr {$top_mean - [view_insertion $partition]}]
-}
-
-# Buffers that fed only the moved clock gates are left without loads
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [[block] getInsts] {
-    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
-      continue
+proc remove_chain {iterm index} {
+  global clock_net
+  $iterm disconnect
+  for {set step 0} {1} {incr step} {
+    set buffer [[block] findInst clkbuf_chain_${index}_$step]
+    if {$buffer eq "NULL"} {
+      break
     }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-      set removed 1
-    }
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
   }
+}
+
+# Each destination's arrival plus the latency behind it must meet the latest
+# of them. Stages are added to the early chains over a few rounds.
+set extras [lrepeat [llength $destinations] 0]
+set stage_delay 27.0
+for {set round 1} {$round <= 5} {incr round} {
+  set index 0
+  foreach destination $destinations extra $extras {
+    build_chain [lindex $destination 0] $index $extra
+    incr index
+  }
+  estimate_parasitics -placement
+  upsize_clock_buffers
+  estimate_parasitics -placement
+  set totals {}
+  foreach destination $destinations {
+    set latency [latency_behind $destination]
+    set iterm [lindex $destination 0]
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      utl::error FLW 28 "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($arrival)"
+    }
+    lappend totals [expr {$arrival + $latency}]
+  }
+  set target [tcl::mathfunc::max {*}$totals]
+  set spread [expr {$target - [tcl::mathfunc::min {*}$totals]}]
+  utl::info FLW 27 "round $round: latest [format %.1f $target] ps, spread [format %.1f $spread] ps"
+  if {$round == 5 || $spread < 8.0} {
+    break
+  }
+  set next {}
+  foreach extra $extras total $totals {
+    lappend next [expr {$extra + round(($target - $total) / $stage_delay)}]
+  }
+
+  # The latest chain keeps no extra stage, so the target does not creep up
+  set least [tcl::mathfunc::min {*}$next]
+  set next [lmap extra $next {expr {$extra - $least}}]
+  set index 0
+  foreach destination $destinations {
+    remove_chain [lindex $destination 0] $index
+    incr index
+  }
+  set extras $next
+}
+foreach destination $destinations extra $extras total $totals {
+  lassign $destination iterm kind
+  utl::info FLW 23 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($kind): $extra extra stages, [format %.1f $total] ps"
 }
 
 global_connect
@@ -289,10 +488,9 @@ foreach clock_name {clk reg_clk} {
 # Gated branches and partitions against the mean of the top's own flops. A
 # partition's flops see its pin's arrival plus the insertion delay that its
 # view states.
-set flop_pins [get_pins -of_objects [get_cells * -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
 set gate_off 0.0
 foreach gate [insts_of_master ICG*] {
-  set sinks [gated_sinks $gate $flop_pins]
+  set sinks [sinks_behind [$gate findITerm CLK]]
   set off [expr {[mean_arrival $sinks] - [lindex $register_means 0]}]
   if {abs($off) > abs($gate_off)} {
     set gate_off $off

@@ -5,11 +5,10 @@
 set route_threads       8
 set route_setup_margin  10
 
-# On global-route parasitics the top showed 2,520 hold endpoints (worst
-# -275 ps on a scan input) where the tree stage had none, and repair had not
-# finished its first pass after 40 minutes. Hold is left to the routed
-# database, where extraction replaces the estimate.
-set route_hold_margin   off
+# Hold repair at global route did not finish while the clock tree crossed
+# the partitions (2,520 endpoints, worst -275 ps). With every clock net kept
+# in its channel it runs as at the partitions.
+set route_hold_margin   6
 
 set fill_cells {
   DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
