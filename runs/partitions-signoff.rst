@@ -77,3 +77,17 @@ of ``repair_timing -hold`` on the extracted database is the usual cure. The
 center's clock slew and port skew appeared only after routing (38 ps of
 spread at the clock-tree stage, 121 ps after routing). None of these was
 changed in this pass.
+
+4. Third runs
+-------------
+
+With the pending list of this pass read at their start, both partitions were
+run whole once more on the same databases (runs lane-signoff-3 and
+center-signoff-3, ``-j 4 --record``). Their verdicts are::
+
+   SIGNOFF OPEN pfu_lane (not signed off): 24 passed; open: ir, slack, electrical
+   SIGNOFF OPEN pfu_center (not signed off): 24 passed; open: slack, clocks, electrical
+
+Every figure equals that of the second runs: setup +37.0 and +0.1 ps at SS,
+hold -3.7 and -8.6 ps at FF, the lane's VSS drop 1.04%, power 21.8 and
+40.2 mW. Their figures are in runs/signoff.csv.

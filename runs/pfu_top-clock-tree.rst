@@ -236,3 +236,37 @@ placement diverged on the region's own problem of 956 um2 in 8 x 2 bins::
 
 It diverged again with an initial density penalty of 1e-5 in place of the
 default 8e-5, so the region was dropped and the record bus stays open.
+
+4. Rebuilt top
+--------------
+
+``make pfu_top-grt`` on commit ``86e77e6`` (run top-route-4) built the top
+with the channel tree, the corrected grid and hold repair at global route.
+The table below gives its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - ``clk`` flop range SS / FF (ps)
+     - Worst clock slew at TT (ps)
+     - Partitions against the flops' mean (ps)
+   * - cts (placement parasitics)
+     - -14.1
+     - +5.7
+     - 52.0 / 23.1
+     - 23.6
+     - -28.1 to +0.8
+   * - grt (global-route parasitics)
+     - -20.7 (TNS -48.9)
+     - +4.9
+     - not read
+     - not read
+     - not read
+
+Global route had no overflow. Hold repair took 199 endpoints and finished;
+in top-route-2 it had not finished a pass in 40 minutes. The three worst
+setup endpoints are the record bus into ``u_lane1`` (-20.7 ps) and
+``pix_tvalid`` into the ingress's pixel counters (-18.0 and -10.3 ps).

@@ -56,3 +56,7 @@ top-cts-ch-3,pfu_top,cts (scratch),403.92x201.96,-0.2,-0.2,6.0,,not routed,3606.
 lane-eco-1,pfu_lane,eco detailed route stopped (685398 violations in the first pass),132.192x83.16,37.0,0,-3.7,,not read,,,partitions-eco.rst
 lane-eco-2,pfu_lane,eco detailed route crashed (checkConnectivity on scan_in[6]),132.192x83.16,37.0,0,-3.7,,not read,,,partitions-eco.rst
 top-gpl-region-1,pfu_top,gpl failed (GPL-0304 in the record-bus region),403.92x201.96,,,,,not routed,,,pfu_top-clock-tree.rst
+lane-signoff-3,pfu_lane,signoff whole (OPEN),132.192x83.16,37.0,,-3.7,0,0,4044.8,57.2,partitions-signoff.rst
+center-signoff-3,pfu_center,signoff whole (OPEN),84.348x178.2,0.1,,-8.6,0,0,4838.4,54.0,partitions-signoff.rst
+top-route-4,pfu_top,cts,403.92x201.96,-14.1,-14.1,5.7,,not routed,3602.1,,pfu_top-clock-tree.rst
+top-route-4,pfu_top,grt,403.92x201.96,-20.7,-48.9,4.9,0,not routed,3761.3,19.6,pfu_top-clock-tree.rst
