@@ -60,8 +60,11 @@ foreach macro $macros {
 }
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# Leaves are kept to 16 sinks within 30 um, because a 21-sink leaf 44 um tall
+# reached 77 ps of slew at TT once routed.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -apply_ndr root_only -repair_clock_nets -dont_use_dummy_load
 
 # Memory clocks
@@ -87,9 +90,10 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 estimate_parasitics -placement
 
-# Hold keeps 6 ps in hand because flat timing at the top reads a block's hold
-# a few ps worse than the block alone
-repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+# Hold keeps 12 ps in hand, because extraction took up to 9 ps of a 6 ps
+# margin and flat timing at the top reads a block's hold a few ps worse than
+# the block alone.
+repair_timing -hold -hold_margin 12 -max_buffer_percent 20
 detailed_placement
 check_placement
 

@@ -31,6 +31,54 @@ global_placement -density $place_density {*}$place_modes -pad_left 1 -pad_right 
 # Chains follow the placed flops, so they are stitched here and not in
 # synthesis
 stitch_scan_chains $scan_chains $scan_column
+
+# ----------------------------------------------------------------------------
+# Test port buffers
+# ----------------------------------------------------------------------------
+
+# buffer_ports ran before the chains reached their ports, and it passes over
+# scan_en and test_mode, which the constraints hold constant. These ports get
+# their buffer here, at the pin.
+proc buffer_test_port {bterm master} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    return 0
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] port_buffer_$name]
+  set buffered [odb::dbNet_create [block] ${name}_buffered]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm connect $buffered
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+
+  set core [[block] getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+set port_buffer_cell        BUFx2_ASAP7_75t_L
+set test_enable_buffer_cell BUFx4_ASAP7_75t_L
+set test_buffers            0
+foreach bterm [[block] getBTerms] {
+  if {[regexp {^(scan_in|scan_out)\[} [$bterm getName]]} {
+    incr test_buffers [buffer_test_port $bterm $port_buffer_cell]
+  } elseif {[$bterm getName] in {scan_en test_mode}} {
+    incr test_buffers [buffer_test_port $bterm $test_enable_buffer_cell]
+  }
+}
+utl::info FLW 12 "$test_buffers test ports buffered"
+
 global_connect
 estimate_parasitics -placement
 

@@ -25,8 +25,14 @@ detailed_placement
 # Electrical repair
 # ----------------------------------------------------------------------------
 
+# scan_en and test_mode are constant in the functional constraints, so repair
+# would pass over them. They are released for this step to get buffer trees
+# for their thousands of scan-enable and test-enable pins.
 estimate_parasitics -placement
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 repair_tie_fanout -separation 2 [lindex $spare_tie 0]/[lindex $spare_tie 1]
 detailed_placement
 

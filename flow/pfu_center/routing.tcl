@@ -4,7 +4,7 @@
 
 set route_threads       8
 set route_setup_margin  10
-set route_hold_margin   6
+set route_hold_margin   12
 
 set fill_cells {
   DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
