@@ -35,14 +35,25 @@ module top_egress (
   // Label FIFO
   // ==========================================================================
 
-  // Entry {camera, last, first, data}
-  logic [68:0]            fifo [DEPTH];
+  // Entry {camera, last, first, labels}
+  logic [48:0]            fifo [DEPTH];
   logic [1:0]             write_pointer;
   logic [1:0]             read_pointer;
   logic [2:0]             fill;
-  logic [68:0]            head;
+  logic [48:0]            head;
+  logic [43:0]            beat_labels;
+  logic [63:0]            head_data;
   logic                   head_present;
   logic                   fifo_pop;
+
+  // Hold each label as {class[4:0], instance[5:0]}. The zero bits of its
+  // 16-bit field are rebuilt at the output instead of stored.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      beat_labels[11*k +: 11] = {beat_data[16*k + 8 +: 5], beat_data[16*k +: 6]};
+      head_data[16*k +: 16]   = {3'b000, head[11*k + 6 +: 5], 2'b00, head[11*k +: 6]};
+    end
+  end
 
   assign head         = fifo[read_pointer];
   assign head_present = (fill != 3'd0);
@@ -50,7 +61,7 @@ module top_egress (
 
   always_ff @(posedge clk) begin
     if (beat_valid)
-      fifo[write_pointer] <= {beat_camera, beat_last, beat_first, beat_data};
+      fifo[write_pointer] <= {beat_camera, beat_last, beat_first, beat_labels};
   end
 
   always_ff @(posedge clk) begin
@@ -88,7 +99,7 @@ module top_egress (
     end else begin
       if (output_free)
         lbl_tvalid <= fifo_pop || trailer_take;
-      if (fifo_pop && head[65])
+      if (fifo_pop && head[45])
         trailer_mode <= 1'b1;
       else if (trailer_take && trailer_last)
         trailer_mode <= 1'b0;
@@ -97,17 +108,19 @@ module top_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Keep the output bits as flops of their own. Bits 15:13 of every field are
+  // equal, and synthesis would otherwise merge them into one flop.
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       lbl_tdata <= 64'd0;
       lbl_tuser <= 2'b00;
       lbl_tlast <= 1'b0;
       lbl_tid   <= 3'd0;
     end else if (fifo_pop) begin
-      lbl_tdata <= head[63:0];
-      lbl_tuser <= {1'b0, head[64]};
+      lbl_tdata <= head_data;
+      lbl_tuser <= {1'b0, head[44]};
       lbl_tlast <= 1'b0;
-      lbl_tid   <= head[68:66];
+      lbl_tid   <= head[48:46];
     end else if (trailer_take) begin
       lbl_tdata <= trailer_data;
       lbl_tuser <= 2'b10;

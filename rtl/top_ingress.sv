@@ -66,7 +66,9 @@ module top_ingress (
     PIXEL_CLAIM
   } pixel_state_t;
 
-  pixel_state_t pixel_state;
+  // The state keeps its RTL coding, so that the layout's state flops can be
+  // compared with the RTL register by register.
+  (* fsm_encoding = "none" *) pixel_state_t pixel_state;
   pixel_state_t pixel_mode;
   pixel_state_t pixel_state_next;
   logic         pixel_accept;

@@ -89,12 +89,14 @@ module top_merge (
     end
   end
 
-  // One credit back per entry that leaves
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      res_credit <= '0;
-    else
-      res_credit <= {4{pop}};
+  // One credit back per entry that leaves, from a flop for each lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_credit
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n)
+        res_credit[lane] <= 1'b0;
+      else
+        res_credit[lane] <= pop;
+    end
   end
 
   // ==========================================================================

@@ -28,11 +28,13 @@ module top_reset (
     .q   (reg_reset_n)
   );
 
-  // Registered copies
-  always_ff @(posedge clk) begin
-    top_rst_n    <= clk_reset_n;
-    center_rst_n <= clk_reset_n;
-    lane_rst_n   <= {4{clk_reset_n}};
+  // One flop for each copy, so that every partition's reset leaves from a
+  // register of its own. Synthesis would otherwise merge the six into one.
+  (* keep *) always_ff @(posedge clk) top_rst_n    <= clk_reset_n;
+  (* keep *) always_ff @(posedge clk) center_rst_n <= clk_reset_n;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    (* keep *) always_ff @(posedge clk) lane_rst_n[lane] <= clk_reset_n;
   end
 
 endmodule
