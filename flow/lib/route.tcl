@@ -55,8 +55,19 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -setup_margin $route_setup_margin
+# The lane's tile write data lost 15 ps of hold between global route and
+# extraction, so the memories' clock pins carry more hold uncertainty than the
+# constraints' 8 ps while hold is repaired here.
+set memory_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"] \
+  -filter "name =~ *clk"]
 if {$route_hold_margin ne "off"} {
+  if {[llength $memory_clock_pins] > 0} {
+    set_clock_uncertainty -hold [expr {8 + $route_memory_hold_margin}] $memory_clock_pins
+  }
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
+  if {[llength $memory_clock_pins] > 0} {
+    unset_clock_uncertainty -hold $memory_clock_pins
+  }
 }
 global_route -start_incremental
 detailed_placement
