@@ -47,8 +47,15 @@ global_route -congestion_iterations 50 -verbose \
 # Repair on routing parasitics
 # ----------------------------------------------------------------------------
 
+# The scan-enable trees are repaired again on routing parasitics, with the
+# case analysis lifted as at placement. The lane's tree came out 13% over the
+# slew limit after extraction while this estimate showed none, so the repair
+# keeps a 20% margin.
 estimate_parasitics -global_routing
-repair_design
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 20
+set_case_analysis 0 $test_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
