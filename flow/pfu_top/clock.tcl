@@ -325,8 +325,10 @@ $root_net setSigType CLOCK
 [$root findITerm A] connect $clock_net
 [$root findITerm Y] connect $root_net
 
-# A chain has a repeater every 60 um of its way, and extra stages beside the
-# root where its destination needs a later clock
+# A chain has a repeater every 60 um of its way and, where its destination
+# needs a later clock, extra delay stages. All stages are spread evenly along
+# the way. Stacked beside the root, the 400 extra stages of top-route-4 made
+# the root net detour, and its routed wires added up to 42 ps to some chains.
 proc build_chain {iterm index extra} {
   global root_net
   set repeat 60.0
@@ -341,20 +343,23 @@ proc build_chain {iterm index extra} {
     set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
   }
   set count [expr {max(1, int(ceil($length / $repeat)))}]
-  lassign [lindex $points 0] root_x root_y
+  set stages [expr {$count + $extra}]
+
+  # Stage k is a repeater where it starts a new 60 um stretch, else a delay
+  # stage
   set spots {}
-  for {set step 0} {$step < $extra} {incr step} {
-    lappend spots [list $root_x $root_y $delay_master]
-  }
-  for {set step 0} {$step < $count} {incr step} {
-    set along [expr {$length * $step / $count}]
+  for {set step 0} {$step < $stages} {incr step} {
+    set along [expr {$length * $step / $stages}]
+    set stretch [expr {($step * $count) / $stages}]
+    set previous [expr {$step == 0 ? -1 : (($step - 1) * $count) / $stages}]
+    set master [expr {$stretch != $previous ? $stage_master : $delay_master}]
     for {set i 1} {$i < [llength $points]} {incr i} {
       lassign [lindex $points [expr {$i - 1}]] x0 y0
       lassign [lindex $points $i] x1 y1
       set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
       if {$along <= $piece || $i == [llength $points] - 1} {
         set fraction [expr {$piece > 0 ? min(1.0, $along / $piece) : 0.0}]
-        lappend spots [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $stage_master]
+        lappend spots [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $master]
         break
       }
       set along [expr {$along - $piece}]
