@@ -56,7 +56,8 @@ set legal_orientations {R0 MY MX R180}
 
 # Pin sides: the first pattern that matches a port gives its edge, and an
 # optional half of that edge (upper or lower on west and east, west or east
-# half on north and south)
+# half on north and south). A pattern with escaped brackets is braced, so that
+# the list keeps its backslashes.
 set pin_sides(pfu_lane) {
   list_*       east
   *            north
@@ -72,8 +73,8 @@ set pin_sides(pfu_center) {
 }
 set pin_sides(pfu_top) {
   reg_*          north:east
-  scan_in\[7\]   north:east
-  scan_out\[7\]  north:east
+  {scan_in\[7\]}  north:east
+  {scan_out\[7\]} north:east
   clk            south
   rst_n          south
   scan_*         south
