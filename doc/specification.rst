@@ -592,33 +592,36 @@ follows from them as 2 x 132.192 + 84.348 + 2 x 11.88 + 12.96 + 18.47 =
 403.92 um in width and 2 x 83.16 + 3 x 11.88 = 201.96 um in height, a 2:1
 rectangle with 11.88 um channels.
 
-The first routed pass (runs lane-route-3 and center-route-2) added the clock
-trees, hold buffers and repair of routing. Its standard-cell areas, measured
-on the routed databases by the project's own script (fill and decap cells
-excluded), are 4,085 um² in the lane and 4,942 um² in the center, which fill
-57.2% and 54.0% of the present rows. The outline for RTL freeze is derived
-from them below. The lane keeps its two tiles with their halos (3,614 um² of
-its core), the center its six line buffers, their halos and the gap between
-its columns (5,595 um²), and the columns and channels keep their widths.
+The first routed pass added the clock trees, hold buffers and repair of
+routing. Its last routed partitions (runs lane-route-7 and center-route-6)
+have standard-cell areas, measured on the routed databases by the project's
+own script (fill and decap cells excluded), of 4,230 um² in the lane and
+5,071 um² in the center, which fill 59.2% and 55.4% of the present rows. The
+outline for RTL freeze is derived from them below. The lane keeps its two
+tiles with their halos (3,614 um² of its core), the center its six line
+buffers, their halos and the gap between its columns (5,595 um²), and the
+columns and channels keep their widths. A core is 1.08 um smaller than its
+outline in each direction.
 
 ===============================  ===============  ===============  ==============
 Figure                           Lane             Center           Die
 ===============================  ===============  ===============  ==============
-Cell area, routed (um²)          4,085            4,942
+Cell area, routed (um²)          4,230            5,071
 Target utilization               54%              52%
-Rows needed (um²)                7,565            9,504
-Core needed (um²)                11,179           15,099
-Height (um)                      85.32            182.52           206.28
-Width (um)                       133.812          84.294           412.56
+Rows needed (um²)                7,833            9,752
+Core needed (um²)                11,447           15,347
+Height (um)                      87.48            186.84           210.60
+Width (um)                       133.596          83.700           421.20
 ===============================  ===============  ===============  ==============
 
-The lane height stays 4 rows past a multiple of 8 rows (316 rows), so that the
-list pins of lanes and center keep common tracks, and the center spans the
-height between the north and south channels. With 2:1 the die is then
-412.56 x 206.28 um. Its width holds 2 x 133.812 + 84.294 + 2 x 11.88 +
-31.43 um of columns = 407.11 um, and the 5.45 um left widen the east column.
-This pass kept the placed outline (403.92 x 201.96 um), so its lane is 3.2
-points above the target after routing.
+The lane height stays 4 rows past a multiple of 8 rows (324 rows), so that the
+list pins of lanes and center keep common tracks, and its width follows from
+the core it needs. The center spans the height between the north and south
+channels (2 x 87.48 + 11.88 um), which sets its width. With 2:1 the die is
+then 421.20 x 210.60 um. Its width holds 2 x 133.596 + 83.700 + 2 x 11.88 +
+31.43 um of columns = 406.08 um, and the 15.12 um left widen the east column.
+This pass kept the placed outline (403.92 x 201.96 um), so after routing its
+lane is 5.2 points and its center 3.4 points above their targets.
 
 6.2  Arrangement
 ----------------

@@ -60,3 +60,16 @@ lane-signoff-3,pfu_lane,signoff whole (OPEN),132.192x83.16,37.0,,-3.7,0,0,4044.8
 center-signoff-3,pfu_center,signoff whole (OPEN),84.348x178.2,0.1,,-8.6,0,0,4838.4,54.0,partitions-signoff.rst
 top-route-4,pfu_top,cts,403.92x201.96,-14.1,-14.1,5.7,,not routed,3602.1,,pfu_top-clock-tree.rst
 top-route-4,pfu_top,grt,403.92x201.96,-20.7,-48.9,4.9,0,not routed,3761.3,19.6,pfu_top-clock-tree.rst
+top-route-4,pfu_top,final,403.92x201.96,-80.5,-19295.4,-46.0,0,0,3761.3,19.6,pfu_top-signoff-2.rst
+top-signoff-2,pfu_top,signoff whole (FAIL; database of top-route-4),403.92x201.96,-80.5,-19240,-46.0,0,0,3579.4,19.6,pfu_top-signoff-2.rst
+top-clk-spread-1,pfu_top,cts (scratch),403.92x201.96,-0.0,,4.7,,not routed,3583.7,18.6,pfu_top-signoff-2.rst
+top-clk-spread-1,pfu_top,grt (scratch; detailed route stopped),403.92x201.96,-13.0,-17.8,6.0,0,not routed,,,pfu_top-signoff-2.rst
+lane-route-5,pfu_lane,grt,132.192x83.16,14.0,0,12.0,0,not routed,4196.0,58.7,partitions-signoff.rst
+lane-route-5,pfu_lane,final,132.192x83.16,40.1,0,-3.0,0,0,4196.0,58.7,partitions-signoff.rst
+center-route-5,pfu_center,grt (detailed route stopped),84.348x178.2,15.6,0,11.6,0,not routed,5065.3,55.3,partitions-signoff.rst
+lane-route-6,pfu_lane,final,132.192x83.16,40.1,0,6.5,0,0,4185.1,59.1,partitions-signoff.rst
+lane-signoff-4,pfu_lane,signoff whole (FAIL; database of lane-route-6),132.192x83.16,40.1,,7.1,0,0,4185.1,59.1,partitions-signoff.rst
+center-route-6,pfu_center,grt,84.348x178.2,-36.9,-36.9,11.6,0,not routed,5071.1,55.4,partitions-signoff.rst
+center-route-6,pfu_center,final,84.348x178.2,10.6,0,7.4,0,0,5071.1,55.4,partitions-signoff.rst
+center-signoff-4,pfu_center,signoff whole (FAIL; database of center-route-6),84.348x178.2,1.8,,7.0,0,0,4967.9,55.4,partitions-signoff.rst
+lane-route-7,pfu_lane,final,132.192x83.16,41.9,0,6.4,0,0,4229.5,59.2,partitions-signoff.rst
