@@ -418,9 +418,9 @@ to M6 and such a wire is routed around them. The top's flops are grouped by
 channel, and by pieces of at most 50 um along it, and each piece has a tree of
 its own. A root buffer beside the ``clk`` pin feeds every piece, partition,
 histogram memory and clock gate through its own chain of repeaters, one every
-60 um along the channel centerlines. Extra stages beside the root set each
-chain's delay, so that its arrival plus the latency behind its pin equals the
-latest of them. That latency is a partition's insertion delay from its slow
+60 um along the channel centerlines. Extra delay stages, spread evenly along
+the chain with its repeaters, set each chain's delay, so that its arrival plus
+the latency behind its pin equals the latest of them. That latency is a partition's insertion delay from its slow
 timing view, the tree of a piece or gate, and nothing for a memory.
 
 The only crossings between the clocks are the register handshake, its address,

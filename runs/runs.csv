@@ -73,3 +73,7 @@ center-route-6,pfu_center,grt,84.348x178.2,-36.9,-36.9,11.6,0,not routed,5071.1,
 center-route-6,pfu_center,final,84.348x178.2,10.6,0,7.4,0,0,5071.1,55.4,partitions-signoff.rst
 center-signoff-4,pfu_center,signoff whole (FAIL; database of center-route-6),84.348x178.2,1.8,,7.0,0,0,4967.9,55.4,partitions-signoff.rst
 lane-route-7,pfu_lane,final,132.192x83.16,41.9,0,6.4,0,0,4229.5,59.2,partitions-signoff.rst
+lane-signoff-5,pfu_lane,signoff whole (FAIL; database of lane-route-7),132.192x83.16,41.9,,7.4,0,0,4189.3,59.2,partitions-signoff.rst
+center-grt-margin-0,pfu_center,grt (scratch; center-route-6 without the memory margin),84.348x178.2,15.6,0,11.6,0,not routed,,,partitions-signoff.rst
+lane-signoff-6,pfu_lane,signoff whole (OPEN; database of lane-route-7),132.192x83.16,41.9,,7.4,0,0,4189.3,59.2,partitions-signoff.rst
+center-signoff-5,pfu_center,signoff whole (OPEN; database of center-route-6),84.348x178.2,1.8,,7.0,0,0,4967.9,55.4,partitions-signoff.rst

@@ -1,29 +1,44 @@
 name,figure,value
 pfu_center,bench_cycles,27762
 pfu_center,bench_pixels_per_cycle,1
-pfu_center,cell_area_um2,4838.43
+pfu_center,cell_area_um2,4967.89
 pfu_center,core_area_um2,14748.4
 pfu_center,die_area_um2,15030.8
 pfu_center,excepted_endpoints,0
 pfu_center,exceptions,3
-pfu_center,hold_slack_ns,-0.008561
+pfu_center,hold_slack_ns,0.007023
 pfu_center,period_ns,1.111
-pfu_center,power_mw,40.2054
-pfu_center,setup_slack_ns,5.6e-05
+pfu_center,power_mw,40.3827
+pfu_center,setup_slack_ns,0.001819
 pfu_center,synth_cells,24604
 pfu_center,timed_endpoints,31710
-pfu_center,wire_length_um,436310
+pfu_center,wire_length_um,434553
 pfu_lane,bench_cycles,27762
 pfu_lane,bench_pixels_per_cycle,1
-pfu_lane,cell_area_um2,4044.77
+pfu_lane,cell_area_um2,4189.27
 pfu_lane,core_area_um2,10761.7
 pfu_lane,die_area_um2,10993.1
 pfu_lane,excepted_endpoints,0
 pfu_lane,exceptions,3
-pfu_lane,hold_slack_ns,-0.00369
+pfu_lane,hold_slack_ns,0.007359
 pfu_lane,period_ns,1.111
-pfu_lane,power_mw,21.8329
-pfu_lane,setup_slack_ns,0.036997
+pfu_lane,power_mw,22.1387
+pfu_lane,setup_slack_ns,0.041908
 pfu_lane,synth_cells,22682
 pfu_lane,timed_endpoints,17088
-pfu_lane,wire_length_um,160245
+pfu_lane,wire_length_um,165269
+pfu_top,bench_cycles,27762
+pfu_top,bench_pixels_per_cycle,1
+pfu_top,cell_area_um2,3579.45
+pfu_top,core_area_um2,80922.5
+pfu_top,die_area_um2,81575.7
+pfu_top,excepted_endpoints,276
+pfu_top,exceptions,11
+pfu_top,hold_slack_ns,-0.045964
+pfu_top,max_delays_ns,1.111
+pfu_top,period_ns,1.111
+pfu_top,power_mw,159.65
+pfu_top,setup_slack_ns,-0.080504
+pfu_top,synth_cells,16278
+pfu_top,timed_endpoints,24750
+pfu_top,wire_length_um,480143

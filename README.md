@@ -6,52 +6,53 @@ The unit is three hardened levels: the top `pfu_top` (stream ingress, registers,
 
 <img src="runs/pfu_lane-final.png" width="480" alt="pfu_lane routed: two tiles under the record edge, the west one turned R180, logic below and east">
 
-*`pfu_lane` routed (132.192 x 83.16 um), run lane-route-3 of runs/runs.csv. The top's placement is in `runs/pfu_top-place.png`, the routed center in `runs/pfu_center-final.png`.*
+*`pfu_lane` routed (132.192 x 83.16 um), run lane-route-7 of runs/runs.csv. The routed top is in `runs/pfu_top-final.png`, the routed center in `runs/pfu_center-final.png`.*
 
 ## Status
 
-This is the first full pass from the placed databases to GDS. Both partitions are routed with no router violation, streamed to GDS and have a whole `signoff run` report with verdict OPEN (runs lane-signoff-3 and center-signoff-3). The top was routed with its first clock tree (run top-route-3, commit `d8e1bf2`) and run whole once (top-signoff-1), which was stopped in `drc` after `lvs` had shown that the GDS placed the mirrored lanes wrongly. Since then the top's clock tree, the GDS stream and the top's power grid have changed. The top rebuilt with them (run top-route-4, commit `86e77e6`) reached global route with setup -20.7 ps, hold +4.9 ps and no overflow, and was in detailed route when this commit was made, so it has no routed database, GDS or sign-off run yet. The design is **not signed off**: no level has SIGNOFF PASS.
+This is the first full pass from the placed databases to GDS, and every level has now been run whole through `signoff`. The design is **not signed off**: no level has SIGNOFF PASS.
 
-Partition figures come from commit `784d687` (flow and RTL of the partitions) and the runs named in the last column; the partitions' databases are unchanged since. Top figures marked top-route-3 or top-signoff-1 come from the database of commit `d8e1bf2`; those marked top-route-4 come from `make pfu_top-grt` on commit `86e77e6`, and those marked top-cts-ch or top-grt-ch from scratch development runs of its clock tree (runs/pfu_top-clock-tree.rst). Sign-off figures are from `signoff run signoff/<level>.toml` without `--only`, with parasitics extracted from the routed layout, 5% OCV and both modes (func and shift) at SS, TT and FF. Figures that depend on the memories rest on their typical-only views and are estimates.
+- The partitions were rebuilt in this pass with buffered test ports, scan-enable buffer trees, smaller clock leaves and more hold margin. Their last whole runs pass every check except `electrical` (lane-signoff-6 on lane-route-7, center-signoff-5 on center-route-6).
+- The top was routed with the channel clock tree and run whole (top-route-4, top-signoff-2). It passes DRC, LVS and the clock checks, and misses setup, hold, IR, `electrical` and the RTL match. It was built on the partitions of the previous pass (lane-route-3 and center-route-2), and its layout predates the top RTL change of commit `9711a31`.
+- The top's clock chains have since been changed (commit `5740c42`), and the flow's test-port and scan-enable fixes reach the top only when it is rebuilt. No routed top with either change exists yet.
+
+Figures come from these builds. The lane is lane-route-7 (`make` on commit `f5592e5`), the center center-route-6 (`make` on commit `5e29fde`), and the top top-route-4 (`make pfu_top-gds` on commit `86e77e6`). The own checks of the top are own-checks-2 on top-route-4. Sign-off figures are from `signoff run signoff/<level>.toml` without `--only`, with parasitics extracted from the routed layout, 5% OCV and both modes (func and shift) at SS, TT and FF. Figures that depend on the memories rest on their typical-only views and are estimates.
 
 | Target | Required | Lane | Center | Top | Run |
 |---|---|---|---|---|---|
-| Setup at SS, func | >= 0 at 1.111 ns | +37.0 ps | +0.1 ps | -331.8 ps (177 endpoints, record bus into `u_lane1`); -20.7 ps (TNS -48.9 ps) at global route with the channel tree | lane-signoff-3, center-signoff-3, top-signoff-1, top-route-4 |
-| Hold at FF | >= 0 | -3.7 ps (5 endpoints) | -8.6 ps (5 endpoints) | -246.0 ps (2,667 endpoints); +4.9 ps at global route with the channel tree | same |
-| Scan shift at 100 MHz | >= 0 | setup +3.770 ns, hold as func | setup +3.556 ns, hold as func | setup met, hold -246.0 ps at FF | same |
-| Clock pins | slew <= 60 ps at TT, port registers within 5% of the period | 57.2 ps, pass | 77.0 ps and 56.2 ps (3 of 2,965 registers), miss | port registers up to 225.5 ps off, miss; the channel tree gives 23.6 ps of slew at TT and a 52.0 ps range at SS (23.1 ps at FF) after the tree | same, top-route-4 at the tree stage |
-| Router violations | 0 | 0 | 0 | 0 | lane-route-3, center-route-2, top-route-3 |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass, pass | pass, pass | LVS fail (mirrored lanes misplaced in the GDS, now corrected in `flow/lib/gds.py`), DRC not finished | lane-signoff-3, center-signoff-3, top-signoff-1 |
-| Static IR drop | 1% per partition, 2% top | VSS 1.04%, miss (VDD within) | 0.62%, pass | VSS 13.6%, miss (grid halo corrected, not yet measured) | same |
-| Power (workload) | reported | 21.8 mW (13.1 mW of it memories, estimate) | 40.2 mW (33.3 mW memories, estimate) | 156 mW for the unit, partitions included (estimate) | same |
+| Setup at SS, func | >= 0 at 1.111 ns | +41.9 ps | +1.8 ps | -80.5 ps (583 endpoints) | lane-signoff-6, center-signoff-5, top-signoff-2 |
+| Hold at FF | >= 0 | +7.4 ps | +7.0 ps | -46.0 ps (640 endpoints) | same |
+| Scan shift at 100 MHz | >= 0 | pass, hold as func | pass, hold as func | setup met, hold -46.0 ps | same |
+| Flat timing across the hierarchy | >= 0 | | | setup -80.5 ps, hold -83.3 ps at SS and -80.1 ps at FF | own-checks-2 (`scripts/flat_timing.tcl`) |
+| Clock pins | slew <= 60 ps at TT, port registers within 5% of the period | 47.2 ps, 27.6 ps | 57.8 ps, 27.2 ps | 28.4 ps, 40.7 ps | lane-signoff-6, center-signoff-5, top-signoff-2 |
+| Slew, capacitance, port buffers | library limits, a buffer at every port | 19 scan-enable pins at 332.5 ps (limit 320), miss | 145 data pins up to 1.034 ns, miss | `scan_en` unbuffered, two test ports without a buffer, miss | same |
+| Router violations | 0 | 0 | 0 | 0 | lane-route-7, center-route-6, top-route-4 |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass, pass | pass, pass | pass, pass | lane-signoff-6, center-signoff-5, top-signoff-2 |
+| Static IR drop | 1% per partition, 2% top, 3% in all | VDD 0.28%, VSS 0.61% | VDD 0.38%, VSS 0.34% | VSS 2.32%, miss; every instance within 3% | same, own-checks-2 (`scripts/ir_split.py`) |
+| Power (workload) | reported | 22.1 mW (estimate) | 40.4 mW (estimate) | 159.7 mW for the unit, partitions included (estimate) | same |
 | Throughput | >= 0.99 pixels per cycle | 1.0000 at the pixel port | | | bench run `test=workload` |
 | SLVT share | <= 28% of cells | 0% | 0% | 0% | own `cell_summary` at every stage |
-| Utilization | lanes 54%, center 52% | 54.0% placed, 57.2% routed, miss | 52.2% placed, 54.0% routed | | `scripts/check_floorplan.tcl` on place.odb and final.odb |
-| Outline | 2:1 rectangle | 132.192 x 83.16 um | 84.348 x 178.2 um | 403.92 x 201.96 um | outline for RTL freeze: 412.56 x 206.28 um, specification section 6.1 |
-| Channels | <= 12 um | | | 11.856 to 11.904 um | top-route-2 floorplan |
-| Cells (synthesized) | lane 20,000, center 20,000, top 10,000 (estimates) | 22,682 | 24,604 | 16,285 | signoff size check, synth-counts |
-| Spare cells | 3% of cell area, a spare within 25 um of every flop | 3.17%, 14.3 um | 3.62%, 16.0 um | placed, not measured routed | `scripts/check_floorplan.tcl` on final.odb |
-| Routing layers | partitions M1 to M6, top to M7, a third of M7 reserved | M6, pass | M6, pass | 33.4% of M7 tracks blocked, routing pass | signoff routing, top floorplan |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 85.0% | 93.3% and 100% | top 90.0% and 95.0% | lane-signoff-3, center-signoff-3, top-signoff-1, CI |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 99.8% | same, CI |
-| Scan | every flop on a chain, at most 1,000 a chain | 8 chains, longest 506 | 8 chains, longest 785 | 8 chains | `scripts/check_floorplan.tcl`, runs/scan-shift.rst |
+| Utilization | lanes 54%, center 52% | 59.2% routed, miss | 55.4% routed, miss | | `scripts/check_floorplan.tcl` on final.odb |
+| Outline | 2:1 rectangle | 132.192 x 83.16 um | 84.348 x 178.2 um | 403.92 x 201.96 um | outline for RTL freeze: 421.20 x 210.60 um, specification section 6.1 |
+| Channels | <= 12 um | | | 11.90 um widest | own-checks-2 |
+| Cells (synthesized) | lane 20,000, center 20,000, top 10,000 (estimates) | 22,682 | 24,604 | 16,278 | signoff size check |
+| Spare cells | 3% of cell area, a spare within 25 um of every flop | 3.06%, 14.3 um | 3.53%, 16.0 um | 3.87%, 13.5 um | `scripts/check_floorplan.tcl` on final.odb |
+| Routing layers | partitions M1 to M6, top to M7, a third of M7 reserved | M6, pass | M6, pass | 33.4% of M7 tracks blocked, pass | signoff routing, own-checks-2 |
+| Mutants | 85% of 30, 70% of 20 in control | pass | pass | pass | signoff mutants, CI |
+| Coverage | 90% of lines and branches | pass | pass | pass | same, CI |
+| Scan | every flop on a chain, at most 1,000 a chain, shift through every chain | 8 chains, longest 506, shift pass | 8 chains, longest 785, shift pass | 8 chains, longest 573, shift pass | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
 | Reset, four-state | no control output unknown after reset | | | pass | `make check-reset` |
 
-The project's own checks (`make signoff-scripts`, run own-checks-1 on commit `19cd2ea`) gave: four-state reset check pass; floorplan and scan check on the routed databases pass for the center and fail for the lane on utilization alone (57.2%); scan shift through every chain of the routed lane and center pass. The top's floorplan, scan-shift, IR-split and flat-timing items have not run on a routed top: the first whole run of the top did not finish, and its database predates the channel tree.
-
-What is closed in this pass: routing, fill, extraction, GDS and hand-off views (abstract LEF, Liberty for slow, fast and typical corners each written in a session of its own, netlist, SPEF) of both partitions; their whole sign-off runs, in which design, bench, coverage, mutants, size, equivalence, RTL match, gate-level simulation, structure, crossings, placement, macros, grid, routing, antenna, corners, parasitics, constraints, exceptions, power, DRC and LVS pass; at the top, in run top-signoff-1, placement, size, grid, structure, design, equivalence, parasitics, crossings, corners, bench, macros, routing, coverage, gate-level simulation, power, constraints, exceptions and mutants pass; coverage in CI; the outline for RTL freeze.
+What is closed in this pass: routing, fill, extraction, GDS and hand-off views (abstract LEF, Liberty for slow, fast and typical corners each written in a session of its own, netlist, SPEF) of both partitions; at both partitions every check but `electrical`, including setup, hold, clock slew and port skew, IR drop, DRC and LVS; at the top, DRC, LVS, clock slew and port skew, equivalence, gate-level simulation, crossings, constraints, power and mutants; the scan shift through every chain at every level; the RTL change for the top's register-by-register check; the outline for RTL freeze.
 
 Open, by class, each in `signoff/pending` with its figure:
 
-- Electrical: `scan_en` reaches every scan flop unbuffered at every level (4,045, 6,376 and 4,208 pins; 90, 225 and 517 ns of slew at SS), because case analysis holds it constant and repair passes over it; a few scan ports reach flops with no port buffer, because the chains are stitched after `buffer_ports`. A repair stage on the routed lane fixed both, and hold, but its detailed route failed (runs/partitions-eco.rst), so no repair stage is in the flow.
-- Hold at FF after extraction: lane -3.7 ps, center -8.6 ps, 5 endpoints each; the top -246.0 ps from its first tree.
-- Clocks: the center's routed tree has 13 clock pins at 77 ps of slew and 3 port registers 0.6 ps beyond the skew limit. The top's first tree was routed around the partitions and spread its flops over 735 ps; the tree now built keeps every clock net in one channel (runs/pfu_top-clock-tree.rst, section 3).
-- Setup at the top: the record bus into `u_lane1`, whose routed wires run up to 650 um for 300 um of distance (-331.8 ps in top-signoff-1, -20.7 ps at global route in top-route-4). A placement region for its registers made global placement diverge.
-- IR: the lane's VSS drops 1.04% against its 1% share; the top's VSS dropped 13.6% along a rail that its channel straps did not reach, which the grid now reaches.
-- LVS and DRC at the top: the misplaced GDS of run top-signoff-1; corrected, not yet rerun.
-- RTL match at the top: 19 outputs and 1,675 registers differ from the RTL while equivalence with the synthesized netlist passes; the cause is not found (runs/pfu_top-signoff-1.rst).
-- Utilization: the routed lane is at 57.2% against 54%; the outline for RTL freeze in the specification corrects it.
-- Own scripts: flat timing (`scripts/flat_timing.tcl`) and the IR split (`scripts/ir_split.py`) have not run on a routed top; `make signoff` runs every level whole and then every own check, and `make signoff-scripts` runs the own checks alone.
+- Timing at the top: setup -80.5 ps and hold -46.0 ps (flat: -80.5 and -83.3 ps), from clock chains whose first stages detoured through about 400 delay stages stacked beside the root (runs/pfu_top-signoff-2.rst). The chains now spread their stages along the channels; on the same placement that gave setup -13.0 ps and hold +6.0 ps at global route, and it has not been routed.
+- Electrical: at the top, `scan_en` is still unbuffered, because its layout predates the flow's fix. The lane's scan-enable tree leaves 19 pins 12.5 ps over the slew limit under one wide branch. The center has 145 data pins over the slew limit after global route, whose cause is not found (runs/partitions-signoff.rst, section 5).
+- IR at the top: VSS 2.32% against 2% at the second histogram bank.
+- RTL match at the top: the routed top predates commit `9711a31`, which keeps the reset copies and lane credits apart and drops the label FIFO's constant bits. A database made from the present RTL's netlist passes the check, unplaced.
+- Utilization: the routed lane is at 59.2% and the center at 55.4%; the outline for RTL freeze in the specification corrects both.
+- Levels: the top's check of its partitions fails until both pass whole.
 
 Known weaknesses of the verification, found by reasoning and by the mutant runs:
 
