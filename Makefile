@@ -171,9 +171,11 @@ $(foreach level,$(LEVELS),$(eval $(call cts_rules,$(level))))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 KIT_GDS      := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 pfu_lane_MEMORIES   := fakeram7_64x256
 pfu_center_MEMORIES := fakeram_256x64
 pfu_top_MEMORIES    := fakeregfile_128x64
@@ -182,9 +184,10 @@ pfu_top_BLOCKS      := pfu_lane pfu_center
 define route_rules
 $(1)_ROUTING := $(FLOW)/$(1)/settings.tcl $(FLOW)/$(1)/routing.tcl $(FLOW)/lib/corners.tcl $(COMMON)
 
-.PHONY: $(1)-grt $(1)-route $(1)-final $(1)-gds
-$(1)-grt:   $(BUILD)/$(1)/grt.odb
-$(1)-route: $(BUILD)/$(1)/route.odb
+.PHONY: $(1)-grt $(1)-route $(1)-vtswap $(1)-final $(1)-gds
+$(1)-grt:    $(BUILD)/$(1)/grt.odb
+$(1)-route:  $(BUILD)/$(1)/route.odb
+$(1)-vtswap: $(BUILD)/$(1)/vtswap.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds:   $(BUILD)/$(1)/final.gds
 
@@ -198,8 +201,14 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/grt.odb FORCE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_openroad,$(1),route,$(FLOW)/lib/droute.tcl)
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb $(SDC_DIR)/$(1)_func.sdc $$($(1)_ROUTING) $(FLOW)/lib/final.tcl
+# Late paths take SLVT cells on the routed database
+$(BUILD)/$(1)/vtswap.stamp: $(BUILD)/$(1)/route.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb $(SDC_DIR)/$(1)_func.sdc $$($(1)_ROUTING) $(FLOW)/lib/vtswap.tcl
+$(BUILD)/$(1)/vtswap.odb: $(BUILD)/$(1)/vtswap.stamp
+	$$(call run_openroad,$(1),vtswap,$(FLOW)/lib/vtswap.tcl)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/vtswap.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/vtswap.odb $(SDC_DIR)/$(1)_func.sdc $$($(1)_ROUTING) $(FLOW)/lib/final.tcl
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	$$(call run_openroad,$(1),final,$(FLOW)/lib/final.tcl)
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb

@@ -66,6 +66,8 @@ foreach level $levels {
   lappend memory_list {*}[$settings eval {set macros}]
   interp delete $settings
 }
+# The routed levels also hold the SLVT cells of their late-path swaps
+lappend vt_list SLVT
 set vt_list [lsort -unique $vt_list]
 set memory_list [lsort -unique $memory_list]
 

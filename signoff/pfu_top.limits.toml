@@ -85,3 +85,16 @@ macro_mw = { fakeregfile_128x64 = 3.0 }
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min    = 0.99
+
+# Outline at RTL freeze: the NPU's 2:1 slot of 421.20 x 210.60 um, sized so
+# that the routed partitions fill 54% (lane) and 52% (center) of their rows
+[[goal]]
+figure = "die_area_um2"
+min    = 88260
+max    = 89150
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.995
+max    = 2.005

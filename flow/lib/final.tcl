@@ -18,7 +18,8 @@ set_thread_count $route_threads
 suppress_message STA 1212
 suppress_message STA 1140
 
-read_db $build_dir/route.odb
+read_db $build_dir/vtswap.odb
+set place_vt [concat $place_vt SLVT]
 
 # Spare gates are dont_touch, which global_connect passes over, so their
 # supply pins are tied while the flag is lifted

@@ -2,8 +2,9 @@
 # outline.tcl : partition outlines and their places in the top
 # ============================================================================
 
-# Sizes follow from the first synthesis, each rounded to the placement grid
-# (0.054 um sites, 0.27 um rows). Every level reads these numbers, because the
+# Sizes for RTL freeze, from the routed cell area of the first full pass at
+# 54% (lane) and 52% (center), each rounded to the placement grid (0.054 um
+# sites, 0.27 um rows). Every level reads these numbers, because the
 # list pins of the center must sit level with those of the lanes. Lane height
 # and channel are both 4 rows past a multiple of 8 rows, which puts lane and
 # center list pins on common 0.048 um M4 tracks in R0 and MX alike.
@@ -12,10 +13,10 @@
 # Partitions
 # ----------------------------------------------------------------------------
 
-set lane_width      132.192
-set lane_height      83.16
-set center_width     84.348
-set center_height   178.2
+set lane_width      133.596
+set lane_height      87.48
+set center_width     83.700
+set center_height   186.84
 
 # ----------------------------------------------------------------------------
 # Top

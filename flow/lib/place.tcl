@@ -22,6 +22,83 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Test-enable leaves
+# ----------------------------------------------------------------------------
+
+# Left to repair_design alone, the lane's scan-enable tree had a BUFx24
+# driving 72 enable pins along the record edge, 12 ps over the slew limit
+# after extraction. The enable pins are first split into leaves of at most
+# test_leaf_loads pins within test_leaf_span um in x and in y, each with its
+# own buffer, and repair then drives the leaf buffers.
+proc split_sinks {sinks max_loads max_span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_loads && $width <= $max_span && $height <= $max_span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_loads $max_span] \
+            [split_sinks [lrange $sorted $half end] $max_loads $max_span]]
+}
+
+proc build_test_enable_leaves {port_name max_loads max_span master} {
+  set bterm [[block] findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] <= $max_loads} {
+    return 0
+  }
+
+  set leaf_master [[ord::get_db] findMaster $master]
+  set core [[block] getCoreArea]
+  set index 0
+  foreach group [split_sinks $sinks $max_loads [dbu $max_span]] {
+    set buffer [odb::dbInst_create [block] $leaf_master ${port_name}_leaf_buffer_$index]
+    set leaf_net [odb::dbNet_create [block] ${port_name}_leaf_$index]
+    foreach sink $group {
+      [lindex $sink 0] connect $leaf_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    set x [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
+    set y [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$leaf_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$leaf_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  utl::info FLW 31 "$port_name: [llength $sinks] pins on $index leaf buffers"
+  return $index
+}
+
+set test_leaf_loads  24
+set test_leaf_span   30.0
+set test_leaf_buffer BUFx4_ASAP7_75t_L
+build_test_enable_leaves scan_en   $test_leaf_loads $test_leaf_span $test_leaf_buffer
+build_test_enable_leaves test_mode $test_leaf_loads $test_leaf_span $test_leaf_buffer
+global_connect
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 

@@ -79,6 +79,38 @@ if {$route_hold_margin ne "off"} {
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# Setup and hold repair and the reroute that follows them left the center with
+# 25 pins over the slew limit, all on nets that repair_design had fixed just
+# before: their global routes came out about three times as long as the
+# placement estimate. One more pass of electrical and hold repair on the new
+# routes left 5. The passes are repeated, up to three, until a reroute leaves
+# no slew or capacitance violation.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -global_routing
+  unset_case_analysis $test_ports
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  utl::info FLW 36 "electrical pass $pass: $violations slew and capacitance violations"
+  if {$violations > 0} {
+    repair_design -slew_margin 20
+  }
+  set_case_analysis 0 $test_ports
+  if {$violations == 0} {
+    break
+  }
+  if {$route_hold_margin ne "off"} {
+    if {[llength $memory_clock_pins] > 0} {
+      set_clock_uncertainty -hold [expr {8 + $route_memory_hold_margin}] $memory_clock_pins
+    }
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
+    if {[llength $memory_clock_pins] > 0} {
+      unset_clock_uncertainty -hold $memory_clock_pins
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
 check_placement
 
 # ----------------------------------------------------------------------------

@@ -5,6 +5,9 @@
 source $::env(FLOW_DIR)/lib/setup.tcl
 
 read_db $build_dir/final.odb
+foreach lib [cell_libs $corner SLVT] {
+  read_liberty $lib
+}
 set ::writing_views 1
 set ::clock_tree_built 1
 read_sdc_strict [sdc_file]

@@ -1,0 +1,124 @@
+# ============================================================================
+# vtswap.tcl : SLVT swaps on late paths of the routed level
+# ============================================================================
+
+set flow_dir  $::env(FLOW_DIR)
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+
+source $flow_dir/lib/platform.tcl
+source $flow_dir/lib/procs.tcl
+source $flow_dir/lib/outline.tcl
+source $flow_dir/lib/corners.tcl
+source $flow_dir/lib/utilization.tcl
+source $flow_dir/$level/settings.tcl
+source $flow_dir/$level/routing.tcl
+
+set_thread_count $route_threads
+suppress_message STA 1212
+suppress_message STA 1140
+
+# ----------------------------------------------------------------------------
+# Database, corners and parasitics
+# ----------------------------------------------------------------------------
+
+# An SLVT cell has the footprint and pins of its LVT and RVT twins, so a swap
+# needs no new wire, only the other master. The swaps are made on the routed
+# database, for the paths that placement, tree and routing could not close.
+read_db $build_dir/route.odb
+foreach lef [cell_lefs SLVT] {
+  read_lef $lef
+}
+set place_vt [concat $place_vt SLVT]
+load_corners {slow fast}
+set ::clock_tree_built 1
+read_sdc_strict [sdc_file]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/vtswap.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/vtswap.spef
+}
+
+proc worst_slack {delay corner} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+  return [get_property $path slack]
+}
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+# Every cell on a path below the setup target takes its SLVT twin, the worst
+# paths first, over a few rounds. A round that costs hold at FF below the
+# smaller of zero and the hold slack before the swaps is taken back.
+set setup_target  5.0
+set setup_before  [worst_slack max slow]
+set hold_before   [worst_slack min fast]
+set hold_floor    [expr {min(0.0, $hold_before)}]
+set swapped_total 0
+
+for {set round 1} {$round <= 6} {incr round} {
+  set late [find_timing_paths -path_delay max -scenes slow -group_path_count 400 \
+    -endpoint_path_count 1 -slack_max $setup_target]
+  if {[llength $late] == 0} {
+    break
+  }
+  set swaps {}
+  foreach path $late {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {![regsub {_ASAP7_75t_[LR]$} [$master getName] _ASAP7_75t_SL fast_name]} {
+        continue
+      }
+      set fast_master [[ord::get_db] findMaster $fast_name]
+      if {$fast_master eq "NULL"} {
+        continue
+      }
+      lappend swaps [list $inst $master]
+      $inst swapMaster $fast_master
+    }
+  }
+  if {[llength $swaps] == 0} {
+    break
+  }
+  set setup_now [worst_slack max slow]
+  set hold_now  [worst_slack min fast]
+  if {$hold_now < $hold_floor} {
+    foreach swap $swaps {
+      [lindex $swap 0] swapMaster [lindex $swap 1]
+    }
+    utl::info FLW 33 "round $round taken back: hold at FF [format %.1f $hold_now] ps"
+    break
+  }
+  incr swapped_total [llength $swaps]
+  utl::info FLW 34 "round $round: [llength $swaps] cells to SLVT, setup [format %.1f $setup_now] ps, hold at FF [format %.1f $hold_now] ps"
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+file mkdir $build_dir/reports
+set summary [open $build_dir/reports/vtswap.summary.rpt w]
+puts $summary [format "%-24s %.1f ps" setup_before $setup_before]
+puts $summary [format "%-24s %.1f ps" setup_after [worst_slack max slow]]
+puts $summary [format "%-24s %.1f ps" hold_fast_before $hold_before]
+puts $summary [format "%-24s %.1f ps" hold_fast_after [worst_slack min fast]]
+puts $summary [format "%-24s %s" slvt_swaps $swapped_total]
+foreach {name value} [cell_summary] {
+  puts $summary [format "%-24s %s" $name $value]
+}
+close $summary
+utl::info FLW 35 [exec cat $build_dir/reports/vtswap.summary.rpt]
+file delete $build_dir/vtswap.spef
+save_stage vtswap
