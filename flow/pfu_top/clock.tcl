@@ -243,10 +243,10 @@ estimate_parasitics -placement
 # Latency behind each destination
 # ----------------------------------------------------------------------------
 
-proc view_insertion {partition} {
-  set text [exec cat $::env(BUILD_ROOT)/$partition/${partition}_slow.lib]
+proc view_insertion {partition {corner slow}} {
+  set text [exec cat $::env(BUILD_ROOT)/$partition/${partition}_$corner.lib]
   if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> late]} {
-    utl::error FLW 22 "no clock tree path in the slow view of $partition"
+    utl::error FLW 22 "no clock tree path in the $corner view of $partition"
   }
   return $late
 }
@@ -329,8 +329,7 @@ $root_net setSigType CLOCK
 # needs a later clock, extra delay stages. All stages are spread evenly along
 # the way. Stacked beside the root, the 400 extra stages of top-route-4 made
 # the root net detour, and its routed wires added up to 42 ps to some chains.
-proc build_chain {iterm index extra} {
-  global root_net
+proc build_chain {iterm index extra start_net} {
   set repeat 60.0
   set stage_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -365,7 +364,7 @@ proc build_chain {iterm index extra} {
       set along [expr {$along - $piece}]
     }
   }
-  set net $root_net
+  set net $start_net
   set step 0
   foreach spot $spots {
     lassign $spot x y master
@@ -396,14 +395,46 @@ proc remove_chain {iterm index} {
   }
 }
 
+# The partitions' own trees are about 250 ps deep at SS, so everything else
+# must be clocked that much later. With a chain of delay stages for each of
+# about 40 destinations, top-route-4 had 400 stages, and two of the top's own
+# flops shared no clock buffer but the root. The common part of that delay
+# now sits in one shared line of stages after the root, which feeds every
+# destination but the partitions. Only the differences between chains are
+# left to each chain's own extra stages.
+proc build_delay_line {stages} {
+  global root_net root_x row_y
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set net $root_net
+  for {set step 0} {$step < $stages} {incr step} {
+    set buffer [odb::dbInst_create [block] $delay_master clkbuf_line_$step]
+    $buffer setLocation [dbu [expr {$root_x + 4.0 * ($step + 1)}]] [dbu [dict get $row_y south]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [block] clknet_line_$step]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  return $net
+}
+
+proc start_net_of {destination} {
+  global root_net late_net
+  return [expr {[lindex $destination 1] eq "partition" ? $root_net : $late_net}]
+}
+
 # Each destination's arrival plus the latency behind it must meet the latest
-# of them. Stages are added to the early chains over a few rounds.
+# of them. After the first round the shared line takes the delay that every
+# destination but the partitions lacks, and stages are then added to the
+# early chains over a few rounds.
 set extras [lrepeat [llength $destinations] 0]
 set stage_delay 27.0
+set late_net $root_net
+set line_stages 0
 for {set round 1} {$round <= 5} {incr round} {
   set index 0
   foreach destination $destinations extra $extras {
-    build_chain [lindex $destination 0] $index $extra
+    build_chain [lindex $destination 0] $index $extra [start_net_of $destination]
     incr index
   }
   estimate_parasitics -placement
@@ -425,9 +456,29 @@ for {set round 1} {$round <= 5} {incr round} {
   if {$round == 5 || $spread < 8.0} {
     break
   }
+  if {$round == 1} {
+    set partition_totals {}
+    set other_totals {}
+    foreach destination $destinations total $totals {
+      if {[lindex $destination 1] eq "partition"} {
+        lappend partition_totals $total
+      } else {
+        lappend other_totals $total
+      }
+    }
+    if {[llength $partition_totals] > 0 && [llength $other_totals] > 0} {
+      set lack [expr {[tcl::mathfunc::max {*}$partition_totals] - [tcl::mathfunc::max {*}$other_totals]}]
+      set line_stages [expr {max(0, int(floor($lack / $stage_delay)))}]
+    }
+  }
+
   set next {}
-  foreach extra $extras total $totals {
-    lappend next [expr {$extra + round(($target - $total) / $stage_delay)}]
+  foreach extra $extras total $totals destination $destinations {
+    set wanted [expr {$extra + round(($target - $total) / $stage_delay)}]
+    if {$round == 1 && [lindex $destination 1] ne "partition"} {
+      set wanted [expr {max(0, $wanted - $line_stages)}]
+    }
+    lappend next $wanted
   }
 
   # The latest chain keeps no extra stage, so the target does not creep up
@@ -439,6 +490,10 @@ for {set round 1} {$round <= 5} {incr round} {
     incr index
   }
   set extras $next
+  if {$round == 1 && $line_stages > 0} {
+    set late_net [build_delay_line $line_stages]
+    utl::info FLW 32 "shared delay line of $line_stages stages"
+  }
 }
 foreach destination $destinations extra $extras total $totals {
   lassign $destination iterm kind
@@ -504,10 +559,26 @@ foreach gate [insts_of_master ICG*] {
 append_summary cts [list gated_off_mean_ss_ps [format %.1f $gate_off]]
 foreach partition $partitions {
   foreach inst [insts_of_master $partition] {
-    set late [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] + [view_insertion $partition]}]
+    set pin [get_pins [$inst getName]/clk]
+    set late [expr {[get_property $pin arrival_max_rise] + [view_insertion $partition]}]
+    append_summary cts [list [$inst getName]_insertion_ss_ps [format %.1f $late]]
     append_summary cts [list [$inst getName]_off_mean_ss_ps [format %.1f [expr {$late - [lindex $register_means 0]}]]]
   }
 }
+
+# Delay stages of the shared line and of the chains
+set delay_stages 0
+set delay_area 0.0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_line_* $name] ||
+      ([string match clkbuf_chain_* $name] && [[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L")} {
+    incr delay_stages
+    set delay_area [expr {$delay_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  }
+}
+append_summary cts [list delay_stages $delay_stages delay_stage_area_um2 [format %.2f $delay_area] \
+  line_stages $line_stages]
 save_stage cts
 
 set report $build_dir/reports/cts.clock.rpt

@@ -20,10 +20,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M7 straps alternate VDD and VSS, one in the middle of every free band
-set free_band_middle [expr {$soc_band_width + ($soc_band_pitch - $soc_band_width) / 2}]
-set m7_offset [expr {$free_band_middle - $m7_strap_width / 2 - $core_margin}]
-set m7_spacing [expr {$soc_band_pitch - $m7_strap_width}]
+# Every free band holds one VDD and one VSS strap, each a quarter of the
+# band from its edge. With one strap a band, alternating, each net had a strap
+# every 19.2 um only, and the histogram banks at the east end drew their VSS
+# current over 2 to 10 um of M6 from the nearest one (2.32% of drop in
+# top-signoff-2).
+set free_band_width [expr {$soc_band_pitch - $soc_band_width}]
+set m7_offset [expr {$soc_band_width + $free_band_width / 4 - $m7_strap_width / 2 - $core_margin}]
+set m7_spacing [expr {$free_band_width / 2 - $m7_strap_width}]
 
 # Vias from M6 to M7 at the default 34 nm cut pitch break the V6 spacing rule
 set m6_m7_cut_pitch 0.078
@@ -34,7 +38,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing \
-  -pitch [expr {2 * $soc_band_pitch}] -offset $m7_offset -extend_to_boundary
+  -pitch $soc_band_pitch -offset $m7_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
