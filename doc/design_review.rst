@@ -166,3 +166,119 @@ cameras, nor how the clear of the idle histogram bank is ordered against the
 last vote's write. The window is now clipped at all four frame edges, so no row
 of an earlier frame counts. A bank's clear starts only after its frame's last
 vote is written, and the next frame's votes go to the other bank.
+
+
+3  Review of the B0 plan
+========================
+
+The B0 plan was reviewed in the same way against the Telluride-PFU
+Specification, section 8, the frozen A0 RTL and the A0 flow. The cases below
+were worked through and hold. A vote at (-32768, -32768) from a center at
+(2047, 2047) gives d = 2,424,168,450, which fits 32 bits. An invalid entry
+reads as all ones, so an empty list still leaves instance 0. Stuff pixels never
+vote. ``list_count`` is 6 bits wide and holds 32 in the cycle of
+``list_load``. A set wins over a clearing read, as for the other ``STATUS``
+bits. The top does not count instance 0. In a simulation of ``lane_nearest``
+with 300 pixels each at ``NUM_DU`` = 8, 4 and 5, the running minimum held
+every pixel's final distance in the cycle that loads ``lane_result``. The same
+check made one cycle later failed on 299 pixels. The lane placed from the
+frozen RTL keeps the 32 distance flops of the running minimum, and its
+``res_instance`` inputs have 725 ps of setup slack at SS with ideal clocks. The
+running-minimum loop has 173 ps.
+
+The faults found are listed in the table below. None of the B0 runs named in
+the last column exists yet, and each finding is to be covered by that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The plan routes the change by incremental global and detailed routing
+       on the routed database. Tried on the routed lane (runs lane-eco-1 and
+       lane-eco-2), this put track assignment on all 37,125 wires and reached
+       685,398 violations in the first pass. With the guides cleared, the
+       router crashed on ``scan_in[6]``.
+     - high
+     - Only the changed nets are routed, and every other net's wires are held
+       and compared after routing. The method is first proven on a copy of the
+       A0 database with a single spare input moved off its tie. A B0 goal
+       bounds ``nets_rerouted`` to the changed nets.
+     - B0 lane ECO run and B0 top ECO run (DRC, frozen check)
+   * - B2
+     - On a copy of the placed lane, the clock pin of spare flop
+       ``spare_1_29`` was moved from its tie to ``clknet_leaf_162_clk_regs``.
+       With base layers, placement, pins and outline kept and the flop under
+       ``except``, the frozen check fails (``1 frozen.except names that match
+       no change``). A reused spare changes no base layer, so only a new cell
+       would match the ``except`` entry, and a metal-only change must not add
+       one.
+     - medium
+     - ``clock_tree`` is kept as well, and the spare flop that takes
+       ``LIST_FULL`` is listed under ``except`` for its new clock sink. The
+       same probe then passes, with one change allowed on the clock tree.
+     - B0 top sign-off, frozen check
+   * - B3
+     - In B0 the A0 cases do not run unchanged. The frames run holds 1,256
+       thing pixels beyond 4,096 in two frames, which change 1,256 labels and
+       7 trailer entries. The frames, histreuse and votes runs load 3, 4 and 1
+       full lists, while the testbench expects ``STATUS`` to read 0 at the end
+       of each run.
+     - medium
+     - The B0 test patch regenerates the case files from the B0 model in the
+       patched copy. Each expected ``STATUS`` value is taken from the list
+       counts of the model.
+     - B0 frames, histreuse and votes runs
+   * - B4
+     - The plan gives the B0 sign-off configurations the resynthesized
+       netlist but no design of their own. With the A0 design, the RTL check
+       compares the B0 netlist with the A0 ``lane_result``, and the two differ
+       for a thing pixel at d = 4,097 (instance 1 against 0). The testbench,
+       coverage and mutants would also run on A0.
+     - medium
+     - Each B0 configuration names a design description of the patched tree,
+       written together with that tree.
+     - B0 lane and top sign-off (bench, RTL, equivalence)
+   * - B5
+     - In a top placed from the present tree, ``list_count`` lies at
+       x = 154 um and ``list_load`` at (249, 123) um, in the channels beside
+       the center. ``response_data[7]`` lies at (337, 204) um in the north
+       channel, 169 um from ``list_load``. On the placed lane, a spare
+       ``INVx1`` driving 178 um of wire gave a slew of 488 ps at its load,
+       above the 320 ps limit, while 90 um stayed within it. The north channel
+       holds only gap clusters, each with one copy of the mix.
+     - medium
+     - The set gate is placed by ``top_list`` and the flop and read term by
+       ``top_regs``. The set net is repeated with spare ``INVx2`` pairs at most
+       90 um apart, and the repeaters are counted in the spare budget.
+     - B0 top ECO run, slew and setup checks
+   * - B6
+     - Section 8 counts about fifteen gates for the comparator and about five
+       for ``LIST_FULL``. On the spare mix, d > 4,096 over 32 bits maps to 33
+       cells (20 NOR2, 9 NAND2, 1 OAI21 and 3 inverters). Fifteen two-input
+       gates reach only about 16 bits, and a compare of d[15:0] alone would
+       keep the instance of a vote 256 pixels away (d = 65,536).
+       ``LIST_FULL`` with ``list_count`` equal to 32, its reset, its clear and
+       its read term maps to 13 cells.
+     - low
+     - Section 8 gives the mapped counts. The three lane clusters within
+       22 um of the running-minimum flops hold 84 gates and 42 inverters, so
+       the lane mix suffices.
+     - spare-cell map of the B0 runs
+   * - B7
+     - The plan names no run of the project's own checks on B0. One of the
+       top's ``clk`` chains grows from 574 to 575 flops, and because every
+       SDFH shifts inverted, each flop behind the new one sees the opposite
+       polarity. The used spare keeps its ``spare_`` name, so the floorplan
+       check would still count it as a free spare flop.
+     - low
+     - The scan shift simulation, flat timing and the floorplan and scan
+       check run on each B0 database. A spare with a connected clock pin or
+       output counts as used.
+     - scan shift simulation, flat timing and floorplan check on the B0
+       databases

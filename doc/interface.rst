@@ -165,6 +165,12 @@ beat j holds the entry of instance 4j + k + 1 at bits 16k+15:16k, as
 {majority class[7:0], instance[7:0]}. The majority class is 8'hFF for an
 instance that got no vote.
 
+In B0, a pixel of a thing class whose vote lies more than 64 pixels from its
+nearest center (squared distance above 4,096) gets instance 0 and is not
+counted for the trailer. A pixel at exactly 4,096 keeps its instance. A0 keeps
+the instance of the nearest center at any distance. The rule is given in the
+Telluride-PFU Specification, section 8.1.
+
 The sideband of each beat is listed below.
 
 ====================  ===================================================
@@ -205,7 +211,7 @@ addresses read 0 and ignore writes, and bits not listed read 0.
 Address      Name             Access  Reset         Bits
 ===========  ===============  ======  ============  ===========================
 0x00         ``ID``           RO      0x5046_0A00   31:0 identification
-0x04         ``STATUS``       RC      0x0000_0000   sticky error bits, below
+0x04         ``STATUS``       RC      0x0000_0000   sticky status bits, below
 0x08         ``FRAME_COUNT``  RO      0x0000_0000   31:0 frames whose trailer
                                                     has left
 0x0C         ``THRESHOLD``    RW      0x0000_0000   7:0 peak threshold (a peak
@@ -220,8 +226,8 @@ Writes to the RO and RC registers are ignored. ``FRAME_COUNT`` wraps modulo
 height as min(2048, max(1, h)), where w and h are the written fields, and a read
 returns the stored values. The reset value is 64 x 64.
 
-The ``STATUS`` bits are listed below. They are set by the ingress, stay set, and
-are cleared by a read of ``STATUS``.
+The ``STATUS`` bits are listed below. Each is 0 after ``rst_n``, is set by the
+event in the table, stays set, and is cleared by a read of ``STATUS``.
 
 =====  ===============  ========================================================
 Bit    Name             Set by
@@ -229,11 +235,60 @@ Bit    Name             Set by
 0      ``HM_FRAMING``   a heatmap framing error (section 3.2)
 1      ``PIX_FRAMING``  a pixel framing error (section 3.3)
 2      ``CAMERA``       a pixel frame whose camera differs from the list's
-7      reserved         reads 0 in A0 (``LIST_FULL`` in B0)
+7      ``LIST_FULL``    B0 only, a list of 32 entries loaded into the lanes
+                        (section 4.1). Reserved in A0, where it reads 0.
 =====  ===============  ========================================================
 
 Bit 7 of ``STATUS`` shares read-data bit 7 with ``THRESHOLD`` and
 ``FRAME_COUNT``, so its read path exists in A0.
+
+4.1  LIST_FULL in B0
+--------------------
+
+In B0, ``LIST_FULL`` reports that the lanes have loaded a full list of 32
+centers, which happens for a frame whose heatmap has 32 peaks or more. A list
+is loaded after its pixel frame has claimed it (section 3.3), once the lanes
+have finished the previous frame and the frame's histogram bank is clear. The
+read cycle of a ``STATUS`` read is the ``clk`` cycle in which the ``clk`` side
+carries out the read (section 5). It follows ``reg_req`` by the synchronizer
+latency, which is not fixed at the ports. The bit is described in the table
+below. In A0, bit 7 reads 0 in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``LIST_FULL`` in B0
+   * - Reset value
+     - 0, after ``rst_n``.
+   * - Set
+     - In the cycle in which the lanes load a list of 32 entries. Let t be
+       the cycle in which the frame's first pixel beat is accepted. The load
+       is in cycle t+6 at the earliest, and exactly then when the lanes have
+       finished the previous frame and the frame's histogram bank is clear by
+       cycle t+5. The bit reads 1 from the cycle after the load. A list of 31
+       entries or fewer does not set the bit.
+   * - Clear on read
+     - A read of ``STATUS`` returns the bit as it was before its read cycle
+       and clears it at the end of that cycle. A write to ``STATUS`` does not
+       change it.
+   * - Set and clearing read in the same cycle
+     - The set wins. The read returns the value from before that cycle (0
+       when the bit was clear), the bit stays 1, and the next read returns 1.
+       A full list is therefore never lost, and several full lists between
+       two reads show as one.
+   * - Read open across ``rst_n``
+     - The read returns the bit as it was before the reset, or 0. Only a read
+       that the ``clk`` side answered before ``rst_n`` took effect can return
+       the value from before the reset (Telluride-PFU Specification,
+       section 5.3). Either outcome is legal at the ports. The bit is 0 after
+       the reset in both cases, so the next read returns 0 unless a full list
+       has been loaded since.
+   * - ``reg_rst_n``
+     - The bit is not changed. A ``STATUS`` read open across ``reg_rst_n``
+       that had reached the ``clk`` side clears it without an acknowledge
+       (section 6).
 
 
 5  Register port
@@ -333,6 +388,9 @@ order is stated or stated to be free.
        bits
      - The set wins and the bit stays 1. The read returns the bits as they
        were before that cycle, so the new event shows in the next read.
+   * - A read of ``STATUS`` in the cycle in which a full list load sets
+       ``LIST_FULL`` (B0)
+     - The set wins, as section 4.1 states.
    * - Two ``STATUS`` bits set in one cycle
      - Both are set.
    * - A read of ``FRAME_COUNT`` while a trailer leaves
@@ -376,6 +434,8 @@ order is stated or stated to be free.
        same new frame, heatmap first (section 3.5).
    * - ``rst_n`` during a register transfer
      - The transfer is completed after the reset (section 6).
+   * - ``rst_n`` during a read of ``STATUS`` with ``LIST_FULL`` set (B0)
+     - The read returns 1 or 0, as section 4.1 states.
    * - ``reg_rst_n`` during stream traffic
      - The streams are not affected.
    * - ``reg_rst_n`` during a register transfer

@@ -125,7 +125,8 @@ The nearest center is the valid entry with the smallest d(i), and the lower i
 on a tie. A pixel of a thing class gets instance i + 1 when the list has at
 least one valid entry, and instance 0 otherwise. A pixel of a stuff class gets
 instance 0. The pixel is counted as a vote when its class is a thing class and
-its instance is not 0. The pixel's label is {class[7:0], instance[7:0]}.
+its instance is not 0. The pixel's label is {class[7:0], instance[7:0]}. In B0
+a thing pixel whose nearest entry is far gets instance 0 (section 8.1).
 
 Validity, thing flag and column are taken when the pixel's passes read the
 lane's list register, and they travel with the pixel from then on. A
@@ -812,3 +813,81 @@ synthesis cannot prune it because the comparator of the running minimum itself
 reads it. A reserved status bit that always reads 0 would lose its read-data
 flops in synthesis. Bit 7 of ``STATUS`` therefore shares read-data bit 7 with
 ``THRESHOLD`` and ``FRAME_COUNT``, which keeps the read path in A0.
+
+8.1  Far thing pixels in B0
+---------------------------
+
+In B0 the nearest center is found as in section 2.6, and a pixel of a thing
+class keeps instance i + 1 only when d(i) of its nearest entry i is at most
+4,096. When d(i) is above 4,096 the pixel gets instance 0, so its label is
+{class[7:0], 8'h00} and it is not counted as a vote. The compare uses the exact
+32-bit d(i) of section 2.4, which does not wrap at any offset. Stuff pixels
+and the pixels of a frame with an empty list get instance 0 in both revisions.
+In A0 a thing pixel keeps the instance of its nearest entry at any distance.
+
+The examples below use a frame whose list holds the single entry (100, 50).
+
+==============  ========  ===========  ===========
+Vote (vx, vy)   d(0)      A0 instance  B0 instance
+==============  ========  ===========  ===========
+(164, 50)       4,096     1            1
+(164, 51)       4,097     1            0
+(36, 50)        4,096     1            1
+(100, 115)      4,225     1            0
+==============  ========  ===========  ===========
+
+Because a far pixel is not counted, the histogram and the majority of
+section 2.8 see only the near thing pixels. An instance whose thing pixels are
+all far gets the trailer class 8'hFF.
+
+In each lane the compare reads the running minimum of ``lane_nearest`` in the
+cycle in which ``lane_result`` takes the pixel (section 4.2) and clears the six
+instance bits that it loads. ``res_class``, ``res_column`` and ``res_vote``
+load as in A0, so a far thing pixel leaves the lane with ``res_vote`` set and
+``res_instance`` at 0, and the top does not count it (section 4.4).
+
+8.2  LIST_FULL in B0
+--------------------
+
+In B0, bit 7 of ``STATUS`` is ``LIST_FULL``. It is set at the end of the cycle
+in which the top pulses ``list_load`` with ``list_count`` equal to 32, reads 1
+from the next cycle and stays 1 until a read clears it. A list holds 32 entries when its heatmap has at least 32
+peaks (section 2.3). The bit is set when the lanes load the list, not when the
+center finishes it, so a full list that ``rst_n`` discards before the lanes
+load it sets nothing.
+
+A read of ``STATUS`` returns the bit as it was at the start of the cycle in
+which the ``clk`` side carries out the read, and clears it at the end of that
+cycle. A ``list_load`` with 32 entries in that same cycle takes priority, so
+the bit stays 1 and the next read returns it. ``rst_n`` clears ``LIST_FULL``
+with the other ``STATUS`` bits, and ``reg_rst_n`` does not change it. The
+behaviour at the register port is specified in the Telluride-PFU Interface
+document, section 4.1.
+
+8.3  B0 registers and ports
+---------------------------
+
+The B0 RTL is the frozen A0 RTL with one patch, applied to a copy of the
+tree. The registers that B0 adds or changes are listed below. No other
+register changes, and no register is removed.
+
+============  ==============================  =====================================
+Level         Register                        Change in B0
+============  ==============================  =====================================
+``pfu_lane``  ``res_instance[5:0]`` of        new input term, 0 when the running
+              ``lane_result``                 minimum of ``lane_nearest`` is above
+                                              4,096
+``pfu_top``   ``list_full`` of ``top_regs``   new flop, set on a full
+                                              ``list_load``, cleared by a
+                                              ``STATUS`` read and by ``rst_n``
+``pfu_top``   ``response_data[7]`` of         new input term, ``LIST_FULL`` when
+              ``top_regs``                    the read address is ``STATUS``
+============  ==============================  =====================================
+
+The compare sits inside ``lane_nearest``, so the running-minimum flops keep
+their A0 names. ``list_load`` and ``list_count`` reach ``top_regs`` from the
+outputs of ``top_list``, which already drive the lanes. No port of
+``pfu_lane``, ``pfu_center`` or ``pfu_top`` is added or removed, and the top
+connects its partitions as in A0. The new flop belongs to the ``clk`` domain,
+so it joins one of the top's ``clk`` chains, which becomes one flop longer.
+The ``reg_clk`` chain is not touched.
