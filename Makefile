@@ -203,8 +203,10 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 
 # Late paths take SLVT cells on the routed database
 $(BUILD)/$(1)/vtswap.stamp: $(BUILD)/$(1)/route.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb $(SDC_DIR)/$(1)_func.sdc $$($(1)_ROUTING) $(FLOW)/lib/vtswap.tcl
+	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb $(SDC_DIR)/$(1)_func.sdc $$($(1)_ROUTING) $(FLOW)/lib/extract.tcl \
+	  $(FLOW)/lib/vtswap.tcl
 $(BUILD)/$(1)/vtswap.odb: $(BUILD)/$(1)/vtswap.stamp
+	$$(call run_openroad,$(1),extract,$(FLOW)/lib/extract.tcl)
 	$$(call run_openroad,$(1),vtswap,$(FLOW)/lib/vtswap.tcl)
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/vtswap.odb FORCE

@@ -25,6 +25,8 @@ suppress_message STA 1140
 # An SLVT cell has the footprint and pins of its LVT and RVT twins, so a swap
 # needs no new wire, only the other master. The swaps are made on the routed
 # database, for the paths that placement, tree and routing could not close.
+# The parasitics come from extract.tcl, because extraction in this session
+# would drop the router's patches from the saved database.
 read_db $build_dir/route.odb
 foreach lef [cell_lefs SLVT] {
   read_lef $lef
@@ -34,11 +36,8 @@ load_corners {slow fast}
 set ::clock_tree_built 1
 read_sdc_strict [sdc_file]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/vtswap.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/vtswap.spef
+  read_spef -corner $corner $build_dir/route.spef
 }
 
 proc worst_slack {delay corner} {
@@ -120,5 +119,4 @@ foreach {name value} [cell_summary] {
 }
 close $summary
 utl::info FLW 35 [exec cat $build_dir/reports/vtswap.summary.rpt]
-file delete $build_dir/vtswap.spef
 save_stage vtswap

@@ -36,8 +36,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 
 # M5 straps cross the line buffers' M4 supply rails
+# The core straps stop at the macro's sides only. With the placement halo
+# above and below as well, they ended 1.6 um short of the line buffers, and the
+# rails of the rows just outside the halo were fed from 17 um away along the
+# row (the lane's clock root there dropped 1.22% of VSS).
 define_pdn_grid -name lines -voltage_domains CORE -macro -cells fakeram_256x64 \
-  -orient {R0 MY MX R180} -halo $macro_halo
+  -orient {R0 MY MX R180} -halo [list [lindex $macro_halo 0] 0]
 add_pdn_stripe -grid lines -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset 1.0
 add_pdn_connect -grid lines -layers {M4 M5}
 add_pdn_connect -grid lines -layers {M5 M6}
