@@ -25,6 +25,10 @@ module pfu_tb;
   localparam int HIST_WORDS   = 96;
   localparam int LONG_STALL   = 2000;
 
+  // sustained workload
+  localparam int WORKLOAD_ROUNDS = 2;
+  localparam int BOUNDARY_LIMIT  = 8;
+
   localparam logic [7:0] ADDR_ID          = 8'h00;
   localparam logic [7:0] ADDR_STATUS      = 8'h04;
   localparam logic [7:0] ADDR_FRAME_COUNT = 8'h08;
@@ -229,6 +233,10 @@ module pfu_tb;
   longint first_pixel_cycle  = 0;
   longint last_pixel_cycle   = 0;
   longint last_label_cycle   = 0;
+  longint label_beats        = 0;
+  longint first_beat_cycle   = 0;
+  longint last_beat_cycle    = 0;
+  int     label_frames       = 0;
 
   // ==========================================================================
   // Expected labels
@@ -332,6 +340,16 @@ module pfu_tb;
   // Case loading
   // ==========================================================================
 
+  // The case folders are read beside this file, so that a copy of the tree
+  // in another folder (the B0 tree) is run with its own cases.
+  function automatic string case_folder(input string name);
+    string source;
+    source = `__FILE__;
+    for (int index = source.len() - 1; index >= 0; index--)
+      if (source[index] == "/") return {source.substr(0, index), "../tests/cases/", name};
+    return {"../tests/cases/", name};
+  endfunction
+
   task automatic load_case(input string name);
     string path;
     string line;
@@ -344,7 +362,7 @@ module pfu_tb;
     frame_t f;
 
     case_name = name;
-    path = $sformatf("tests/cases/%s/frames.txt", name);
+    path = {case_folder(name), "/frames.txt"};
     handle = $fopen(path, "r");
     if (handle == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -404,9 +422,9 @@ module pfu_tb;
     foreach (hm_mem[index])  hm_mem[index]  = '0;
     foreach (pix_mem[index]) pix_mem[index] = '0;
     foreach (lbl_mem[index]) lbl_mem[index] = '0;
-    if (rows_hm > 0)  read_hex($sformatf("tests/cases/%s/hm.hex", name), 0);
-    if (rows_pix > 0) read_hex($sformatf("tests/cases/%s/pix.hex", name), 1);
-    if (rows_lbl > 0) read_hex($sformatf("tests/cases/%s/lbl.hex", name), 2);
+    if (rows_hm > 0)  read_hex({case_folder(name), "/hm.hex"}, 0);
+    if (rows_pix > 0) read_hex({case_folder(name), "/pix.hex"}, 1);
+    if (rows_lbl > 0) read_hex({case_folder(name), "/lbl.hex"}, 2);
   endtask
 
   task automatic read_hex(input string path, input int which);
@@ -697,6 +715,12 @@ module pfu_tb;
     end
 
     last_label_cycle = cycle;
+    if (expected_beat < labels) begin
+      if (label_beats == 0) first_beat_cycle = cycle;
+      if (expected_beat == 0) label_frames++;
+      last_beat_cycle = cycle;
+      label_beats++;
+    end
     if (expected_beat >= labels) trailer_beats_seen++;
     expected_beat++;
     if (expected_beat == f.lbl_beats) begin
@@ -1162,22 +1186,42 @@ module pfu_tb;
     check_register(ADDR_FRAME_COUNT, 32'(frames_since_reset), "FRAME_COUNT");
   endtask
 
+  // The record rings absorb up to 128 records of boundary stalls in each
+  // lane, so the pixel port hides them. The rate is taken behind the lanes,
+  // from the first to the last label beat of the run.
   task automatic test_workload();
-    real ratio;
-    run_frames(0, case_frames);
-    drain();
-    ratio = pixels_accepted == 0 ? 0.0
-          : real'(pixels_accepted) / real'(last_pixel_cycle - first_pixel_cycle + 1);
-    $display("FIGURE pixels_per_cycle %0.4f", ratio);
+    int     first;
+    longint window;
+    real    ratio;
+    real    port_ratio;
+    real    boundary;
 
-    // The record rings hide frame-boundary stalls from the pixel port for
-    // many frames, so the rate up to the last label beat is shown beside it.
-    $display("note: %0d pixels from the first pixel to the last label beat in %0d cycles (%0.4f per cycle)",
-             pixels_accepted, last_label_cycle - first_pixel_cycle + 1,
-             real'(pixels_accepted) / real'(last_label_cycle - first_pixel_cycle + 1));
+    first = job_count;
+    for (int round = 0; round < WORKLOAD_ROUNDS; round++)
+      for (int frame = 0; frame < case_frames; frame++) void'(add_job(frame, FAULT_NONE));
+    start_segment(first, job_count, 1'b0);
+    wait_segment(first, job_count);
+    drain();
+
+    window     = last_beat_cycle - first_beat_cycle + 4;
+    ratio      = label_beats == 0 ? 0.0 : real'(4 * label_beats) / real'(window);
+    boundary   = label_frames < 2 ? 0.0 : real'(window - 4 * label_beats) / real'(label_frames - 1);
+    port_ratio = pixels_accepted == 0 ? 0.0
+               : real'(pixels_accepted) / real'(last_pixel_cycle - first_pixel_cycle + 1);
+    $display("FIGURE pixels_per_cycle %0.4f", ratio);
+    $display("note: %0d frames, %0d pixels from the first to the last label beat in %0d cycles, %0.1f per boundary",
+             label_frames, 4 * label_beats, window, boundary);
+    $display("note: at the pixel port %0.4f pixels per cycle (%0d pixels in %0d cycles)", port_ratio,
+             pixels_accepted, last_pixel_cycle - first_pixel_cycle + 1);
+
+    if (label_frames != job_count - first || pixels_accepted != 4 * label_beats)
+      fail($sformatf("workload counted %0d frames and %0d pixels at the label port, %0d and %0d sent",
+                     label_frames, 4 * label_beats, job_count - first, pixels_accepted));
     if (ratio < 0.99)
       fail($sformatf("pixels_per_cycle %0.4f is below 0.99 (%0d pixels in %0d cycles)", ratio,
-                     pixels_accepted, last_pixel_cycle - first_pixel_cycle + 1));
+                     4 * label_beats, window));
+    if (boundary > BOUNDARY_LIMIT)
+      fail($sformatf("a frame boundary costs %0.1f cycles, more than %0d", boundary, BOUNDARY_LIMIT));
     check_register(ADDR_FRAME_COUNT, 32'(frames_since_reset), "FRAME_COUNT");
   endtask
 
