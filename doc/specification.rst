@@ -194,8 +194,11 @@ The binding limit is the frame boundary. The smallest frame that runs at 0.99
 pixels per cycle has 792 pixels. The bank reuse binds only far below that,
 and the center not at all. The sustained workload (frames of at least 4,096 pixels, sources
 always valid, sink always ready) must show at least 0.99 pixels per cycle,
-measured as pixels accepted over the cycles from the first to the last accepted
-pixel. A 4,096-pixel frame gives 4,096 / 4,104 = 0.998.
+measured at the label port as four labels a beat over the cycles from the
+first to the last label beat, and no frame boundary may cost more than 8
+cycles. The pixel port is not used for the figure, because the 128-record
+rings of the lanes absorb the boundary cost of a short run there. A
+4,096-pixel frame gives 4,096 / 4,104 = 0.998.
 
 
 4  Partitions
