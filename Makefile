@@ -227,6 +227,13 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
+# Insertion delays, delay stages and the clock derate of the worst paths of
+# the routed top, one corner a session
+.PHONY: pfu_top-clock-report
+pfu_top-clock-report: $(BUILD)/pfu_top/final.odb
+	$(call run_openroad,pfu_top,clock_report_slow,$(FLOW)/pfu_top/clock_report.tcl,CORNER=slow)
+	$(call run_openroad,pfu_top,clock_report_fast,$(FLOW)/pfu_top/clock_report.tcl,CORNER=fast)
+
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------

@@ -329,12 +329,12 @@ $root_net setSigType CLOCK
 # needs a later clock, extra delay stages. All stages are spread evenly along
 # the way. Stacked beside the root, the 400 extra stages of top-route-4 made
 # the root net detour, and its routed wires added up to 42 ps to some chains.
-proc build_chain {iterm index extra start_net} {
+# Stages along a way of corner points, from a net: a repeater starts every
+# 60 um stretch, and extra stages are delay stages between them
+proc place_stages {points extra start_net name} {
   set repeat 60.0
   set stage_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set points [channel_path [um $pin_x] [um $pin_y]]
   set length 0.0
   for {set i 1} {$i < [llength $points]} {incr i} {
     lassign [lindex $points [expr {$i - 1}]] x0 y0
@@ -368,15 +368,87 @@ proc build_chain {iterm index extra start_net} {
   set step 0
   foreach spot $spots {
     lassign $spot x y master
-    set buffer [odb::dbInst_create [block] $master clkbuf_chain_${index}_$step]
+    set buffer [odb::dbInst_create [block] $master clkbuf_${name}_$step]
     $buffer setLocation [dbu $x] [dbu $y]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create [block] clknet_chain_${index}_$step]
+    set net [odb::dbNet_create [block] clknet_${name}_$step]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     incr step
   }
+  return $net
+}
+
+# The top's own destinations in one column share a trunk up that column, so
+# that paths between them share its clock buffers. Partitions keep their
+# own chains from the root, because their flops sit a tree deeper.
+proc column_of {x y} {
+  global row_y
+  set region [channel_of $x $y]
+  switch $region {
+    west - vcW - vcE - east {
+      return [list $region $y]
+    }
+    north {
+      return [list [nearest_column_name $x {west vcW vcE east}] [dict get $row_y north]]
+    }
+    midW {
+      return [list [nearest_column_name $x {west vcW}] [dict get $row_y mid]]
+    }
+    midE {
+      return [list [nearest_column_name $x {vcE east}] [dict get $row_y mid]]
+    }
+  }
+  return {}
+}
+
+proc nearest_column_name {x names} {
+  global column_x
+  set best [lindex $names 0]
+  foreach name $names {
+    if {abs([dict get $column_x $name] - $x) < abs([dict get $column_x $best] - $x)} {
+      set best $name
+    }
+  }
+  return $best
+}
+
+# Way of a destination's chain: from its trunk's end when it has one, else
+# from the root
+proc destination_points {destination} {
+  global trunk_end column_x
+  lassign $destination iterm kind
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set x [um $pin_x]
+  set y [um $pin_y]
+  set column [column_of $x $y]
+  if {$kind eq "partition" || $column eq {} || ![dict exists $trunk_end [lindex $column 0]]} {
+    return [channel_path $x $y]
+  }
+  lassign $column name row
+  set column_position [dict get $column_x $name]
+  set start_y [lindex [dict get $trunk_end $name] 1]
+  return [list [list $column_position $start_y] [list $column_position $row] [list $x $row] [list $x $y]]
+}
+
+proc start_net_of {destination} {
+  global root_net late_net trunk_end
+  lassign $destination iterm kind
+  if {$kind eq "partition"} {
+    return $root_net
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set column [column_of [um $pin_x] [um $pin_y]]
+  if {$column ne {} && [dict exists $trunk_end [lindex $column 0]]} {
+    return [lindex [dict get $trunk_end [lindex $column 0]] 0]
+  }
+  return $late_net
+}
+
+proc build_chain {destination index extra} {
+  set iterm [lindex $destination 0]
+  set net [place_stages [destination_points $destination] $extra [start_net_of $destination] chain_$index]
   $iterm disconnect
   $iterm connect $net
 }
@@ -418,11 +490,6 @@ proc build_delay_line {stages} {
   return $net
 }
 
-proc start_net_of {destination} {
-  global root_net late_net
-  return [expr {[lindex $destination 1] eq "partition" ? $root_net : $late_net}]
-}
-
 # Each destination's arrival plus the latency behind it must meet the latest
 # of them. After the first round the shared line takes the delay that every
 # destination but the partitions lacks, and stages are then added to the
@@ -431,10 +498,38 @@ set extras [lrepeat [llength $destinations] 0]
 set stage_delay 27.0
 set late_net $root_net
 set line_stages 0
+
+# Trunks, one for each column that holds two or more of the top's own
+# destinations, up to the middle of their rows
+set trunk_end [dict create]
+set column_rows [dict create]
+foreach destination $destinations {
+  lassign $destination iterm kind
+  if {$kind eq "partition"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set column [column_of [um $pin_x] [um $pin_y]]
+  if {$column ne {}} {
+    dict lappend column_rows [lindex $column 0] [lindex $column 1]
+  }
+}
+foreach name [dict keys $column_rows] {
+  set rows [lsort -real [dict get $column_rows $name]]
+  if {[llength $rows] < 2} {
+    continue
+  }
+  set trunk_y [lindex $rows [expr {[llength $rows] / 2}]]
+  set column_position [dict get $column_x $name]
+  set net [place_stages [channel_path $column_position $trunk_y] 0 $root_net trunk_$name]
+  dict set trunk_end $name [list $net $trunk_y]
+  utl::info FLW 38 "trunk up column $name to y [format %.1f $trunk_y] um for [llength $rows] destinations"
+}
+
 for {set round 1} {$round <= 5} {incr round} {
   set index 0
   foreach destination $destinations extra $extras {
-    build_chain [lindex $destination 0] $index $extra [start_net_of $destination]
+    build_chain $destination $index $extra
     incr index
   }
   estimate_parasitics -placement
@@ -492,6 +587,11 @@ for {set round 1} {$round <= 5} {incr round} {
   set extras $next
   if {$round == 1 && $line_stages > 0} {
     set late_net [build_delay_line $line_stages]
+    dict for {name end} $trunk_end {
+      set first [[[block] findInst clkbuf_trunk_${name}_0] findITerm A]
+      $first disconnect
+      $first connect $late_net
+    }
     utl::info FLW 32 "shared delay line of $line_stages stages"
   }
 }
