@@ -72,6 +72,35 @@ foreach {iterm root} $memory_pins {
   connect_to_nearest_leaf $iterm $root
 }
 
+# Routed clock slew came out up to 19% above this estimate (center: 66.6 ps
+# estimated, 79.1 ps routed on a gated leaf of a list copy, against the 60 ps
+# limit at TT), so every tree buffer whose sinks see more than 48 ps takes
+# the next size up
+estimate_parasitics -placement
+set typical [sta::find_scene typ]
+set larger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set upsized 0
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![dict exists $larger [[$inst getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$sink isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    set slew [[lindex [$pin vertices] 0] slew_scenes_string rise [list $typical] max 0 3]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > 48.0} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $larger [[$inst getMaster] getName]]]
+    incr upsized
+  }
+}
+utl::info FLW 39 "$upsized clock buffers upsized for slew"
+
 # Port budgets count from the mean register arrival, so the constraints are
 # read again once the tree gives one
 estimate_parasitics -placement

@@ -28,8 +28,8 @@ detailed_placement
 # Left to repair_design alone, the lane's scan-enable tree had a BUFx24
 # driving 72 enable pins along the record edge, 12 ps over the slew limit
 # after extraction. The enable pins are first split into leaves of at most
-# test_leaf_loads pins within test_leaf_span um in x and in y, each with its
-# own buffer, and repair then drives the leaf buffers.
+# a given number of pins within a given span in x and in y, each with its own
+# buffer, and repair then drives the top of the tree.
 proc split_sinks {sinks max_loads max_span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -45,7 +45,7 @@ proc split_sinks {sinks max_loads max_span} {
             [split_sinks [lrange $sorted $half end] $max_loads $max_span]]
 }
 
-proc build_test_enable_leaves {port_name max_loads max_span master} {
+proc build_test_enable_leaves {port_name kind max_loads max_span master} {
   set bterm [[block] findBTerm $port_name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     return 0
@@ -72,8 +72,8 @@ proc build_test_enable_leaves {port_name max_loads max_span master} {
   set core [[block] getCoreArea]
   set index 0
   foreach group [split_sinks $sinks $max_loads [dbu $max_span]] {
-    set buffer [odb::dbInst_create [block] $leaf_master ${port_name}_leaf_buffer_$index]
-    set leaf_net [odb::dbNet_create [block] ${port_name}_leaf_$index]
+    set buffer [odb::dbInst_create [block] $leaf_master ${port_name}_${kind}_buffer_$index]
+    set leaf_net [odb::dbNet_create [block] ${port_name}_${kind}_$index]
     foreach sink $group {
       [lindex $sink 0] connect $leaf_net
     }
@@ -87,15 +87,19 @@ proc build_test_enable_leaves {port_name max_loads max_span master} {
     $buffer setPlacementStatus PLACED
     incr index
   }
-  utl::info FLW 31 "$port_name: [llength $sinks] pins on $index leaf buffers"
+  utl::info FLW 31 "$port_name: [llength $sinks] pins on $index $kind buffers"
   return $index
 }
 
-set test_leaf_loads  24
-set test_leaf_span   30.0
+# The leaf buffers are grouped once more under branch buffers of at most 8
+# leaves within 40 um, because repair alone then drove 39 leaf buffers along
+# 82 um of the center's west edge from one BUFx24, and the far ones saw
+# 345 ps after extraction.
 set test_leaf_buffer BUFx4_ASAP7_75t_L
-build_test_enable_leaves scan_en   $test_leaf_loads $test_leaf_span $test_leaf_buffer
-build_test_enable_leaves test_mode $test_leaf_loads $test_leaf_span $test_leaf_buffer
+foreach port {scan_en test_mode} {
+  build_test_enable_leaves $port leaf   24 30.0 $test_leaf_buffer
+  build_test_enable_leaves $port branch  8 40.0 $test_leaf_buffer
+}
 global_connect
 
 # ----------------------------------------------------------------------------
