@@ -40,9 +40,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route.spef
 }
 
-proc worst_slack {delay corner} {
-  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
-  return [get_property $path slack]
+# Worst slack over every path group, in ps
+proc worst_slack {delay} {
+  return [expr {1e12 * [sta::worst_slack_cmd $delay]}]
 }
 
 # ----------------------------------------------------------------------------
@@ -53,8 +53,8 @@ proc worst_slack {delay corner} {
 # paths first, over a few rounds. A round that costs hold at FF below the
 # smaller of zero and the hold slack before the swaps is taken back.
 set setup_target  5.0
-set setup_before  [worst_slack max slow]
-set hold_before   [worst_slack min fast]
+set setup_before  [worst_slack max]
+set hold_before   [worst_slack min]
 set hold_floor    [expr {min(0.0, $hold_before)}]
 set swapped_total 0
 
@@ -90,17 +90,17 @@ for {set round 1} {$round <= 6} {incr round} {
   if {[llength $swaps] == 0} {
     break
   }
-  set setup_now [worst_slack max slow]
-  set hold_now  [worst_slack min fast]
+  set setup_now [worst_slack max]
+  set hold_now  [worst_slack min]
   if {$hold_now < $hold_floor} {
     foreach swap $swaps {
       [lindex $swap 0] swapMaster [lindex $swap 1]
     }
-    utl::info FLW 33 "round $round taken back: hold at FF [format %.1f $hold_now] ps"
+    utl::info FLW 33 "round $round taken back: hold [format %.1f $hold_now] ps"
     break
   }
   incr swapped_total [llength $swaps]
-  utl::info FLW 34 "round $round: [llength $swaps] cells to SLVT, setup [format %.1f $setup_now] ps, hold at FF [format %.1f $hold_now] ps"
+  utl::info FLW 34 "round $round: [llength $swaps] cells to SLVT, setup [format %.1f $setup_now] ps, hold [format %.1f $hold_now] ps"
 }
 
 # ----------------------------------------------------------------------------
@@ -110,9 +110,9 @@ for {set round 1} {$round <= 6} {incr round} {
 file mkdir $build_dir/reports
 set summary [open $build_dir/reports/vtswap.summary.rpt w]
 puts $summary [format "%-24s %.1f ps" setup_before $setup_before]
-puts $summary [format "%-24s %.1f ps" setup_after [worst_slack max slow]]
-puts $summary [format "%-24s %.1f ps" hold_fast_before $hold_before]
-puts $summary [format "%-24s %.1f ps" hold_fast_after [worst_slack min fast]]
+puts $summary [format "%-24s %.1f ps" setup_after [worst_slack max]]
+puts $summary [format "%-24s %.1f ps" hold_before $hold_before]
+puts $summary [format "%-24s %.1f ps" hold_after [worst_slack min]]
 puts $summary [format "%-24s %s" slvt_swaps $swapped_total]
 foreach {name value} [cell_summary] {
   puts $summary [format "%-24s %s" $name $value]
