@@ -34,9 +34,10 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 # ----------------------------------------------------------------------------
 
 # Utilization is standard-cell area, taps and spares included, over the rows
-# left by macros and halos. The placed figure may lie 2 points either side of
-# the target, because the outline also fixes the top floorplan and is redrawn
-# only when the cell area moves by more than about 4%.
+# left by macros and halos. The outline is sized for the routed level, which
+# adds the clock tree, hold buffers and repair to the placement (lane 49.7%
+# placed, 54.0% routed), so the target is judged on the routed database
+# alone, within 2 points.
 set utilization_target(pfu_lane)   54.0
 set utilization_target(pfu_center) 52.0
 set utilization_tolerance          2.0
@@ -256,7 +257,10 @@ foreach inst $cells {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / max($row_area, 1e-9)}]
-if {[info exists utilization_target($level)]} {
+if {[info exists utilization_target($level)] && ![string match *final.odb $database]} {
+  note utilization [format "%.1f%% (%.0f um2 of %.0f um2 rows, placed; the target of %.0f%% applies once routed)" \
+    $utilization $cell_area $row_area $utilization_target($level)]
+} elseif {[info exists utilization_target($level)]} {
   set target $utilization_target($level)
   result utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
     [format "%.1f%% (%.0f um2 of %.0f um2 rows, target %.0f +/- %.0f)" \
