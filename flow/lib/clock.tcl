@@ -72,6 +72,76 @@ foreach {iterm root} $memory_pins {
   connect_to_nearest_leaf $iterm $root
 }
 
+# The builder left some leaves of the center's list copies 46 to 93 um long
+# along the list edges, and their far sinks reached 79 to 87 ps of routed
+# slew at TT. A leaf longer than 40 um is cut along its longer side into runs
+# of at most 30 um, each run after the first on a copy of the leaf buffer fed
+# from the same net, and every buffer stands at its run's centroid.
+set split_leaves 0
+foreach net [[block] getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {max([$box dx], [$box dy]) <= [dbu 40.0]} {
+    continue
+  }
+  set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set sink_box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}] \
+      [expr {([$sink_box yMin] + [$sink_box yMax]) / 2}]]
+  }
+  if {$driver eq {}} {
+    continue
+  }
+
+  set runs {}
+  set run {}
+  foreach sink [lsort -integer -index $axis $sinks] {
+    if {[llength $run] > 0 && [lindex $sink $axis] - $run_start > [dbu 30.0]} {
+      lappend runs $run
+      set run {}
+    }
+    if {[llength $run] == 0} {
+      set run_start [lindex $sink $axis]
+    }
+    lappend run $sink
+  }
+  lappend runs $run
+
+  set input_net [[$driver findITerm A] getNet]
+  set index 0
+  foreach run $runs {
+    if {$index == 0} {
+      set buffer $driver
+    } else {
+      set buffer [odb::dbInst_create [block] [$driver getMaster] [$driver getName]_split_$index]
+      set run_net [odb::dbNet_create [block] [$net getName]_split_$index]
+      $run_net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $run_net
+      foreach sink $run {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $run_net
+      }
+    }
+    set x [expr {int([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / [llength $run])}]
+    set y [expr {int([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / [llength $run])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  incr split_leaves
+}
+utl::info FLW 40 "$split_leaves clock leaves cut into runs of at most 30 um"
+
 # Routed clock slew came out up to 19% above this estimate (center: 66.6 ps
 # estimated, 79.1 ps routed on a gated leaf of a list copy, against the 60 ps
 # limit at TT), so every tree buffer whose sinks see more than 48 ps takes
