@@ -732,7 +732,9 @@ proc next_scan_flop {net {depth 0}} {
       return [$iterm getInst]
     }
   }
-  if {$depth >= 6} {
+  # Hold repair on a scan path can string a dozen buffers (center: more
+  # than 6 between two list registers)
+  if {$depth >= 24} {
     return ""
   }
   foreach iterm [$net getITerms] {
