@@ -317,3 +317,5 @@ scan-shift-bad: $(BUILD)/$(LEVEL)/place.odb
 include signoff.mk
 
 FORCE:
+include handoff.mk
+include eco.mk
