@@ -77,3 +77,22 @@ lane-signoff-5,pfu_lane,signoff whole (FAIL; database of lane-route-7),132.192x8
 center-grt-margin-0,pfu_center,grt (scratch; center-route-6 without the memory margin),84.348x178.2,15.6,0,11.6,0,not routed,,,partitions-signoff.rst
 lane-signoff-6,pfu_lane,signoff whole (OPEN; database of lane-route-7),132.192x83.16,41.9,,7.4,0,0,4189.3,59.2,partitions-signoff.rst
 center-signoff-5,pfu_center,signoff whole (OPEN; database of center-route-6),84.348x178.2,1.8,,7.0,0,0,4967.9,55.4,partitions-signoff.rst
+lane-route-8,pfu_lane,final (dropped; leaf buffer and net shared a name),133.596x87.48,43.2,0,4.8,0,0,4226.6,53.9,partitions-rtl-freeze.rst
+center-route-7,pfu_center,grt (stopped; same flow as lane-route-8),83.700x186.84,10.4,0,-1.6,0,not routed,5144.4,52.8,partitions-rtl-freeze.rst
+lane-route-9,pfu_lane,final,133.596x87.48,43.2,0,4.8,0,0,4226.6,53.9,partitions-rtl-freeze.rst
+lane-signoff-7,pfu_lane,signoff whole (FAIL; database of lane-route-9: router patches dropped by vtswap; VSS 1.22%),133.596x87.48,43.2,,4.8,0,7817 min-area markers,4184.2,53.9,partitions-rtl-freeze.rst
+center-route-8,pfu_center,grt (stopped for the strap change),83.700x186.84,10.4,0,12.0,0,not routed,5153.1,52.8,partitions-rtl-freeze.rst
+lane-route-10,pfu_lane,final,133.596x87.48,43.4,0,7.0,0,0,4227.6,54.0,partitions-rtl-freeze.rst
+lane-signoff-8,pfu_lane,signoff whole (FAIL on a stale pending row and record only; database of lane-route-10),133.596x87.48,43.4,,7.0,0,0,4185.3,54.0,partitions-rtl-freeze.rst
+lane-signoff-9,pfu_lane,signoff whole --record (PASS; database of lane-route-10),133.596x87.48,43.4,,7.0,0,0,4185.3,54.0,partitions-rtl-freeze.rst
+center-route-9,pfu_center,final,83.700x186.84,14.7,0,8.3,0,0,5130.7,52.6,partitions-rtl-freeze.rst
+center-signoff-6,pfu_center,signoff whole (FAIL: clock slew 79.1 ps on 10 pins; scan-enable slew open; database of center-route-9),83.700x186.84,14.7,,8.3,0,0,5034.3,52.6,partitions-rtl-freeze.rst
+center-route-10,pfu_center,final (not signed off: clock slew 86.8 ps estimated on extraction),83.700x186.84,7.9,0,6.3,0,0,5140.7,52.7,partitions-rtl-freeze.rst
+lane-route-11,pfu_lane,final,133.596x87.48,43.5,0,2.1,0,0,4229.6,54.0,partitions-rtl-freeze.rst
+lane-signoff-10,pfu_lane,signoff whole --record (PASS; database of lane-route-11),133.596x87.48,43.5,,3.7,0,0,4187.2,54.0,partitions-rtl-freeze.rst
+center-route-11,pfu_center,final,83.700x186.84,5.1,0,5.9,0,0,5140.7,52.7,partitions-rtl-freeze.rst
+center-signoff-7,pfu_center,signoff whole --record (FAIL: port skew 74.8 ps; database of center-route-11),83.700x186.84,3.1,,5.9,0,0,5034.3,52.7,partitions-rtl-freeze.rst
+top-early-1,pfu_top,grt (scratch; views from partition trees; shared delay line),421.20x210.60,-38.0,,6.0,0,not routed,3860.8,16.9,pfu_top-clock-structure.rst
+top-early-2,pfu_top,grt (scratch; column trunks),421.20x210.60,-31.1,-51.4,6.0,0,not routed,,,pfu_top-clock-structure.rst
+top-early-3,pfu_top,cts (scratch; delay stages on the trunks; not kept),421.20x210.60,-21.6,,-2.6,,not routed,3577.3,,pfu_top-clock-structure.rst
+top-route-5,pfu_top,route (failed: DRT-0206 on 8 list nets; partitions lane-route-11 and center-route-10),421.20x210.60,10.0,0,6.1,0,not routed,,,pfu_top-route-5.rst

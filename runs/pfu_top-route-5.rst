@@ -1,0 +1,35 @@
+Top on the outline for RTL freeze: detailed route
+=================================================
+
+top-route-5 was the first top built by ``make`` on this pass's partitions
+(lane-route-11 and center-route-10; flow of commit ``3ad6aa2``). After the
+tree it had setup +0.8 ps and hold +5.8 ps, and after global route setup
++10.0 ps and hold +6.1 ps, with no overflow and no slew or capacitance
+violation.
+
+Detailed routing stopped after its second pass::
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 100% with 1507 violations.
+   Error: list_coord\[170\] 1 pin not visited #guides = 1
+   Error: checkConnectivity break, net list_coord\[170\]
+   Objs not visited:
+   frPathSeg: begin (146533 131676 ) end ( 158460 131676 ) layerNum 8
+   INSTTERM: (INST/CELL/TERM/NET) u_center pfu_center list0_coord[170] list_coord\[170\]
+   [ERROR DRT-0206] checkConnectivity error.
+
+Eight of the 2,816 list nets between the center and the lanes (seven of
+lane 0, one of lane 2) were affected. Each is one straight M4 wire across the
+11.88 um channel, from the lane's pin (x 146.508 to 146.556 um) to the
+center's (x 158.448 to 158.496 um, after the center's 12 nm move onto the
+top's M5 tracks). The wire ends 12 nm inside the center's pin, and the
+router's own check does not count the pin as reached. Its guide is a single
+box. The same database routed with 6 instead of 8 threads reached exactly
+the same violation count in the first pass, so the thread count is not the
+cause. The cause inside the router is not found.
+
+Because the list pins of each lane and of the center lie on common M4
+tracks by construction (specification, section 6.2), each list net is one
+straight M4 wire. A scratch run (top-prewire-1) puts those 2,816 wires into
+the database before detailed routing, so that the router keeps them and
+routes the rest.
