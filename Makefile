@@ -183,6 +183,7 @@ pfu_top_BLOCKS      := pfu_lane pfu_center
 
 define route_rules
 $(1)_ROUTING := $(FLOW)/$(1)/settings.tcl $(FLOW)/$(1)/routing.tcl $(FLOW)/lib/corners.tcl $(COMMON)
+$(1)_DROUTE  := $(or $(wildcard $(FLOW)/$(1)/droute.tcl),$(FLOW)/lib/droute.tcl)
 
 .PHONY: $(1)-grt $(1)-route $(1)-vtswap $(1)-final $(1)-gds
 $(1)-grt:    $(BUILD)/$(1)/grt.odb
@@ -197,9 +198,9 @@ $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.stamp
 	$$(call run_openroad,$(1),grt,$(FLOW)/lib/route.tcl)
 
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/grt.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/grt.odb $$($(1)_ROUTING) $(FLOW)/lib/droute.tcl
+	@$(STAMP) $$@ $(BUILD)/$(1)/grt.odb $$($(1)_ROUTING) $$($(1)_DROUTE)
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
-	$$(call run_openroad,$(1),route,$(FLOW)/lib/droute.tcl)
+	$$(call run_openroad,$(1),route,$$($(1)_DROUTE))
 
 # Late paths take SLVT cells on the routed database
 $(BUILD)/$(1)/vtswap.stamp: $(BUILD)/$(1)/route.odb FORCE

@@ -28,8 +28,15 @@ box. The same database routed with 6 instead of 8 threads reached exactly
 the same violation count in the first pass, so the thread count is not the
 cause. The cause inside the router is not found.
 
+top-route-6, the same top on center-route-11, stopped at the same point with
+the same first-pass count (6,923 violations).
+
 Because the list pins of each lane and of the center lie on common M4
 tracks by construction (specification, section 6.2), each list net is one
-straight M4 wire. A scratch run (top-prewire-1) puts those 2,816 wires into
-the database before detailed routing, so that the router keeps them and
-routes the rest.
+straight M4 wire. ``flow/pfu_top/droute.tcl`` now puts those wires into the
+database before detailed routing, and the router keeps them and routes the
+rest. A scratch run on the database of top-route-5 (top-prewire-1, 2,816
+wires) passed the second pass, where top-route-5 had stopped, and was ended
+in its third pass to free the machine for top-route-7, which ``make`` runs
+with the change (2,798 wires; the other 18 list nets carry a repair buffer
+and are routed by the router).
