@@ -87,8 +87,51 @@ The remaining delay stages are 0.7% of the top's cell area.
 3. The routed top
 -----------------
 
-The figures of the routed top, its insertion delays at SS and FF, the delay
-stages and the derate on the worst paths, are written by
-``make pfu_top-clock-report`` into ``build/pfu_top/reports/
-clock_structure_slow.rpt`` and ``clock_structure_fast.rpt``; section 4 of
-this record quotes them for the run of the README.
+top-route-7 (``make`` on commit ``12d45be``, partitions lane-route-11 and
+center-route-11) routed with no router violation. ``make
+pfu_top-clock-report`` read it with extracted parasitics, one corner a
+session. The insertion delays are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock sinks
+     - SS (ps)
+     - FF (ps)
+   * - top's own flops, mean (range)
+     - 481.4 (458.7 to 513.2)
+     - 269.0 (235.0 to 297.6)
+   * - u_lane0 / u_lane1 / u_lane2 / u_lane3, pin plus own tree
+     - 463.7 / 483.3 / 467.6 / 476.9
+     - 232.4 / 254.2 / 221.3 / 231.4
+   * - u_center, pin plus own tree
+     - 467.6
+     - 205.1
+   * - delay stages
+     - 254 BUFx4, 25.9 um2
+     - 
+
+The clock's power is in the whole run of the top (``clock_power_mw`` of
+top-signoff-3).
+
+The worst paths at each corner and the clock derate on their unshared clock
+paths (5% on launch and capture, less the reconvergence credit) are these::
+
+   startpoint                   endpoint                  slack  launch capture credit  ocv
+   u_lane0                      scan_out[16]              -39.6   255.6   470.9    0.0  37.0   (SS)
+   u_ingress.fresh_in_head_reg  u_ingress.heat_row[10]     11.8   493.4   409.5    8.5  36.5   (SS)
+   u_merge.result_word[2][7]    u_merge.fifo[2][119]      -12.6   237.7   342.8   -4.2  24.6   (FF, hold)
+   u_merge.result_word[3][14]   u_merge.fifo[3][110]       -7.7   235.3   330.1   -4.2  23.9   (FF, hold)
+
+The two flops of a ``u_merge`` hold path share only the root: the derate on
+their separate chains costs 24 ps, and their chains, balanced at SS, arrive
+105 ps apart at FF. Trunks reach only the pieces of one column, and the merge
+spans two of them. Balancing each chain at FF as well as SS, or one trunk for
+the merge and egress, is the next change to try; the top's hold margin in
+routing (6 ps, half the partitions') is the other.
+
+The only setup miss is the lane 0 scan chain's end at ``scan_out[16]`` in the
+functional mode (-39.6 ps, one endpoint): the chain leaves lane 0 at its
+north-west corner and crosses the die to the south edge within half a
+period. Ending each chain on a flop of the top near its port would leave the
+crossing a whole period.

@@ -54,6 +54,12 @@ proc buffer_test_port {bterm master} {
   } else {
     $bterm disconnect
     $bterm connect $buffered
+    # At the top the driver's net carries the port's own name, which the
+    # written netlist then joins to the port: 40 scan outputs of top-route-7
+    # read as loops through their buffers and as fighting drivers
+    if {[$net getName] eq [$bterm getName]} {
+      $net rename ${name}_driver
+    }
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
