@@ -33,10 +33,25 @@ the same first-pass count (6,923 violations).
 
 Because the list pins of each lane and of the center lie on common M4
 tracks by construction (specification, section 6.2), each list net is one
-straight M4 wire. ``flow/pfu_top/droute.tcl`` now puts those wires into the
-database before detailed routing, and the router keeps them and routes the
-rest. A scratch run on the database of top-route-5 (top-prewire-1, 2,816
-wires) passed the second pass, where top-route-5 had stopped, and was ended
-in its third pass to free the machine for top-route-7, which ``make`` runs
-with the change (2,798 wires; the other 18 list nets carry a repair buffer
-and are routed by the router).
+straight M4 wire. A top-level ``droute.tcl`` (commit ``12d45be``) put those wires into the
+database before detailed routing. A scratch run on the database of
+top-route-5 (top-prewire-1, 2,816 wires) passed the second pass, where
+top-route-5 had stopped, and was ended in its third pass. top-route-7, built
+by ``make`` with the change (2,798 wires; 18 list nets carry a repair buffer),
+routed to the end with no violation reported::
+
+   [INFO FLW-0043] 2798 list nets wired straight on M4
+       Completing 100% with 0 violations.
+
+but its final database holds no wire at all on 972 of the 2,816 list nets,
+and the whole run top-signoff-3 reports them without parasitics::
+
+   fail SS: 972 of 26901 loaded nets have no or partial parasitics
+   (unrouted or open?): list_coord\[1001\], list_coord\[1004\], ...
+
+The router dropped the wires of those nets and did not route them again. The
+change was taken out (commit following ``f3121f2``), since a step that leaves
+opens behind a clean router report is worse than one that stops. Both
+attempts are listed in ``signoff/pending``; the next is to find why the
+router does not count the center's pin as reached (its pins moved 12 nm onto
+the top's M5 tracks), for example by placing the center with no move in x.
