@@ -111,8 +111,9 @@ session. The insertion delays are given in the table below.
      - 254 BUFx4, 25.9 um2
      - 
 
-The clock's power is in the whole run of the top (``clock_power_mw`` of
-top-signoff-3).
+In the whole run top-signoff-3 the clock takes 5.17 mW of the top's own
+14.3 mW in the workload (the partitions' 145.1 mW aside), 36%; the delay
+stages are 254 of the top's cells.
 
 The worst paths at each corner and the clock derate on their unshared clock
 paths (5% on launch and capture, less the reconvergence credit) are these::

@@ -99,5 +99,5 @@ top-route-5,pfu_top,route (failed: DRT-0206 on 8 list nets; partitions lane-rout
 lane-b0-eco-1,pfu_lane,B0 metal-only ECO on lane-route-11 (72 spares, 304 nets rerouted),133.596x87.48,43.1,0,5.1,0,0,,54.0,pfu_lane-b0-eco.rst
 lane-b0-signoff-1,pfu_lane,signoff whole --record (FAIL: routing 7 markers; database of lane-b0-eco-1),133.596x87.48,43.1,,4.3,0,7,,54.0,pfu_lane-b0-eco.rst
 top-route-6,pfu_top,route (failed: DRT-0206 on list nets; partitions lane-route-11 and center-route-11),421.20x210.60,-3.2,-5.4,6.0,0,not routed,,,pfu_top-route-5.rst
-top-route-7,pfu_top,final (vtswap 100 SLVT cells; partitions lane-route-11 and center-route-11),421.20x210.60,-39.6,-39.6,-12.6,0,0,3860.8,16.6,pfu_top-clock-structure.rst
+top-route-7,pfu_top,final (vtswap 100 SLVT cells; partitions lane-route-11 and center-route-11),421.20x210.60,-39.6,-39.6,-12.6,0,0,,16.6,pfu_top-clock-structure.rst
 top-signoff-3,pfu_top,signoff whole (FAIL: 972 open list nets; scan-output loops; setup -28.8 at 1 endpoint; IR 0.88% passes; database of top-route-7),421.20x210.60,-28.8,,-12.6,0,0,,16.6,pfu_top-route-5.rst
