@@ -75,8 +75,23 @@ foreach {iterm root} $memory_pins {
 # The builder left some leaves of the center's list copies 46 to 93 um long
 # along the list edges, and their far sinks reached 79 to 87 ps of routed
 # slew at TT. A leaf longer than 40 um is cut along its longer side into runs
-# of at most 30 um, each run after the first on a copy of the leaf buffer fed
-# from the same net, and every buffer stands at its run's centroid.
+# of at most 30 um, and every buffer stands at its run's centroid. Each run
+# after the first gets a copy of the leaf buffer, fed from the net of the
+# same tree and level that lies nearest to the run. Copies fed from the cut
+# leaf's own parent stretched that net to 57 um in center-route-11, and the
+# leaves left on it arrived 75 ps late once routed.
+set parent_nets [dict create]
+foreach net [[block] getNets] {
+  if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set parent_nets $tree [[[$iterm getInst] findITerm A] getNet] 1
+    }
+  }
+}
+
 set split_leaves 0
 foreach net [[block] getNets] {
   if {![string match clknet_leaf_* [$net getName]]} {
@@ -116,12 +131,24 @@ foreach net [[block] getNets] {
   }
   lappend runs $run
 
-  set input_net [[$driver findITerm A] getNet]
+  regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree
   set index 0
   foreach run $runs {
+    set x [expr {int([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / [llength $run])}]
+    set y [expr {int([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / [llength $run])}]
     if {$index == 0} {
       set buffer $driver
     } else {
+      set input_net {}
+      set nearest {}
+      foreach candidate [dict keys [dict get $parent_nets $tree]] {
+        set box [$candidate getTermBBox]
+        set distance [expr {max([$box xMin] - $x, $x - [$box xMax], 0) + max([$box yMin] - $y, $y - [$box yMax], 0)}]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
+          set input_net $candidate
+        }
+      }
       set buffer [odb::dbInst_create [block] [$driver getMaster] [$driver getName]_split_$index]
       set run_net [odb::dbNet_create [block] [$net getName]_split_$index]
       $run_net setSigType CLOCK
@@ -131,9 +158,8 @@ foreach net [[block] getNets] {
         [lindex $sink 0] disconnect
         [lindex $sink 0] connect $run_net
       }
+      utl::info FLW 46 "[$buffer getName] fed from [$input_net getName], [um $nearest] um from its run"
     }
-    set x [expr {int([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / [llength $run])}]
-    set y [expr {int([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / [llength $run])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr index

@@ -103,6 +103,43 @@ for {set round 1} {$round <= 6} {incr round} {
   utl::info FLW 34 "round $round: [llength $swaps] cells to SLVT, setup [format %.1f $setup_now] ps, hold [format %.1f $hold_now] ps"
 }
 
+# The driver of every pin over its slew limit at SS takes its SLVT twin. The
+# center's scan-enable branches came out 2.5 ps over the 320 ps limit once
+# extracted (center-signoff-8), where global route had shown them 20% under.
+# The test ports leave case analysis for this, as in repair.
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set slew_report [sta::redirect_string_end]
+set slew_swaps 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL fast_name]} {
+      continue
+    }
+    set fast_master [[ord::get_db] findMaster $fast_name]
+    if {$fast_master ne "NULL"} {
+      $inst swapMaster $fast_master
+      incr slew_swaps
+    }
+  }
+}
+set slew_after [sta::max_slew_violation_count]
+set_case_analysis 0 $test_ports
+utl::info FLW 51 "$slew_swaps drivers to SLVT for slew, $slew_after pins over the limit after"
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
@@ -114,6 +151,8 @@ puts $summary [format "%-24s %.1f ps" setup_after [worst_slack max]]
 puts $summary [format "%-24s %.1f ps" hold_before $hold_before]
 puts $summary [format "%-24s %.1f ps" hold_after [worst_slack min]]
 puts $summary [format "%-24s %s" slvt_swaps $swapped_total]
+puts $summary [format "%-24s %s" slvt_slew_swaps $slew_swaps]
+puts $summary [format "%-24s %s" slew_violations $slew_after]
 foreach {name value} [cell_summary] {
   puts $summary [format "%-24s %s" $name $value]
 }
