@@ -90,4 +90,5 @@ estimates.
 
 center-signoff-9 read ``signoff/pending`` before the center's row was taken
 out, and failed only on that row; center-signoff-10 is the same run with the
-row gone.
+row gone, and center-signoff-11 the same again with ``--record``, which wrote
+its figures to ``runs/signoff.csv``. Both end in ``SIGNOFF PASS pfu_center``.

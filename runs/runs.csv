@@ -101,3 +101,7 @@ lane-b0-signoff-1,pfu_lane,signoff whole --record (FAIL: routing 7 markers; data
 top-route-6,pfu_top,route (failed: DRT-0206 on list nets; partitions lane-route-11 and center-route-11),421.20x210.60,-3.2,-5.4,6.0,0,not routed,,,pfu_top-route-5.rst
 top-route-7,pfu_top,final (vtswap 100 SLVT cells; partitions lane-route-11 and center-route-11),421.20x210.60,-39.6,-39.6,-12.6,0,0,,16.6,pfu_top-clock-structure.rst
 top-signoff-3,pfu_top,signoff whole (FAIL: 972 open list nets; scan-output loops; setup -28.8 at 1 endpoint; IR 0.88% passes; database of top-route-7),421.20x210.60,-28.8,,-12.6,0,0,,16.6,pfu_top-route-5.rst
+center-route-12,pfu_center,final (clock runs fed from the nearest parent net; one SLVT driver for slew),83.700x186.84,7.5,0,5.2,0,0,5010.1,52.5,pfu_center-route-12.rst
+center-signoff-8,pfu_center,signoff whole (FAIL: electrical 2 pins 2.5 ps over slew; before the SLVT driver),83.700x186.84,6.6,,5.2,0,0,,52.5,pfu_center-route-12.rst
+center-signoff-10,pfu_center,signoff whole (PASS; database of center-route-12),83.700x186.84,6.6,,5.2,0,0,5010.1,52.5,pfu_center-route-12.rst
+center-signoff-11,pfu_center,signoff whole --record (PASS; database of center-route-12),83.700x186.84,6.6,,5.2,0,0,5010.1,52.5,pfu_center-route-12.rst

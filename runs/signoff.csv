@@ -1,18 +1,18 @@
 name,figure,value
 pfu_center,bench_cycles,53913
 pfu_center,bench_pixels_per_cycle,0.9985
-pfu_center,cell_area_um2,5034.28
+pfu_center,cell_area_um2,5010.11
 pfu_center,core_area_um2,15347.5
 pfu_center,die_area_um2,15638.5
 pfu_center,excepted_endpoints,0
 pfu_center,exceptions,3
-pfu_center,hold_slack_ns,0.005871
+pfu_center,hold_slack_ns,0.005247
 pfu_center,period_ns,1.111
-pfu_center,power_mw,40.4342
-pfu_center,setup_slack_ns,0.003124
+pfu_center,power_mw,40.4345
+pfu_center,setup_slack_ns,0.006585
 pfu_center,synth_cells,24604
 pfu_center,timed_endpoints,31710
-pfu_center,wire_length_um,432042
+pfu_center,wire_length_um,432053
 pfu_lane,bench_cycles,53913
 pfu_lane,bench_pixels_per_cycle,0.9985
 pfu_lane,cell_area_um2,4187.22
