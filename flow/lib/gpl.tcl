@@ -75,6 +75,9 @@ proc buffer_test_port {bterm master} {
 
 set port_buffer_cell        BUFx2_ASAP7_75t_L
 set test_enable_buffer_cell BUFx4_ASAP7_75t_L
+if {[info exists scan_port_buffer]} {
+  set port_buffer_cell $scan_port_buffer
+}
 set test_buffers            0
 foreach bterm [[block] getBTerms] {
   if {[regexp {^(scan_in|scan_out)\[} [$bterm getName]]} {

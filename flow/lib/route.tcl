@@ -67,13 +67,27 @@ repair_timing -setup -skip_last_gasp -setup_margin $route_setup_margin
 # constraints' 8 ps while hold is repaired here.
 set memory_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"] \
   -filter "name =~ *clk"]
+# A level can name flops whose hold came out worse once routed, and they
+# keep more hold in hand the same way
+set extra_hold_pins {}
+if {[info exists route_extra_hold_cells]} {
+  set extra_hold_pins [get_pins -quiet -of_objects [get_cells -quiet $route_extra_hold_cells] \
+    -filter "name == CLK"]
+  utl::info FLW 52 "[llength $extra_hold_pins] flops keep $route_extra_hold_margin ps more hold"
+}
 if {$route_hold_margin ne "off"} {
   if {[llength $memory_clock_pins] > 0} {
     set_clock_uncertainty -hold [expr {8 + $route_memory_hold_margin}] $memory_clock_pins
   }
+  if {[llength $extra_hold_pins] > 0} {
+    set_clock_uncertainty -hold [expr {8 + $route_extra_hold_margin}] $extra_hold_pins
+  }
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
   if {[llength $memory_clock_pins] > 0} {
     unset_clock_uncertainty -hold $memory_clock_pins
+  }
+  if {[llength $extra_hold_pins] > 0} {
+    unset_clock_uncertainty -hold $extra_hold_pins
   }
 }
 global_route -start_incremental
@@ -102,9 +116,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {[llength $memory_clock_pins] > 0} {
       set_clock_uncertainty -hold [expr {8 + $route_memory_hold_margin}] $memory_clock_pins
     }
+    if {[llength $extra_hold_pins] > 0} {
+      set_clock_uncertainty -hold [expr {8 + $route_extra_hold_margin}] $extra_hold_pins
+    }
     repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
     if {[llength $memory_clock_pins] > 0} {
       unset_clock_uncertainty -hold $memory_clock_pins
+    }
+    if {[llength $extra_hold_pins] > 0} {
+      unset_clock_uncertainty -hold $extra_hold_pins
     }
   }
   global_route -start_incremental

@@ -11,6 +11,13 @@ set route_setup_margin         10
 set route_hold_margin          6
 set route_memory_hold_margin   15
 
+# The merge's flops hang on two clock chains that share only the root, and
+# they lost 18.6 ps of hold at FF between global route and the routed
+# database of top-route-7. They keep 14 ps more. A 20 ps margin on every
+# flop asked for more hold buffers than repair may add (RSZ-0060, top-route-9).
+set route_extra_hold_cells     u_merge.*
+set route_extra_hold_margin    14
+
 set fill_cells {
   DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -53,6 +53,10 @@ set spare_reach     20.0
 set spare_mix       {SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L}
 set spare_tie       {TIELOx1_ASAP7_75t_L L}
 
+# Lane 0's chain end reaches scan_out[16] across the die, and 84 ps of its
+# -28.8 ps in func went to a BUFx2 at the port (top-signoff-3)
+set scan_port_buffer BUFx6f_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
