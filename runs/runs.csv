@@ -105,3 +105,14 @@ center-route-12,pfu_center,final (clock runs fed from the nearest parent net; on
 center-signoff-8,pfu_center,signoff whole (FAIL: electrical 2 pins 2.5 ps over slew; before the SLVT driver),83.700x186.84,6.6,,5.2,0,0,,52.5,pfu_center-route-12.rst
 center-signoff-10,pfu_center,signoff whole (PASS; database of center-route-12),83.700x186.84,6.6,,5.2,0,0,5010.1,52.5,pfu_center-route-12.rst
 center-signoff-11,pfu_center,signoff whole --record (PASS; database of center-route-12),83.700x186.84,6.6,,5.2,0,0,5010.1,52.5,pfu_center-route-12.rst
+top-drt-3,pfu_top,route (scratch on top-route-7's global route; list wires held; 10 violations against channel clock roots; stopped),421.20x210.60,,,,0,10,,,pfu_top-route-11.rst
+top-drt-4,pfu_top,route (scratch; channel clock roots on the default rule; stopped to free cores),421.20x210.60,,,,0,not routed,,,pfu_top-route-11.rst
+top-route-8,pfu_top,grt (stopped; center views changed),421.20x210.60,,,,,not routed,,,pfu_top-route-11.rst
+top-route-9,pfu_top,grt (failed: RSZ-0060 with hold margin 20 ps; south test pins reordered),421.20x210.60,-125.0,,,0,not routed,,,pfu_top-route-11.rst
+top-route-10,pfu_top,grt (port buffers at their pins; stopped),421.20x210.60,-338.0,,,0,not routed,,,pfu_top-route-11.rst
+lane-route-12,pfu_lane,final (make from an empty build on commit 51c3f07),133.596x87.48,43.5,0,2.1,0,0,4229.6,54.0,pfu_top-route-11.rst
+lane-signoff-11,pfu_lane,signoff whole (PASS; database of lane-route-12),133.596x87.48,43.5,,3.7,0,0,4187.2,54.0,pfu_top-route-11.rst
+center-route-13,pfu_center,final (make from an empty build on commit 51c3f07),83.700x186.84,7.5,0,5.2,0,0,5010.1,52.5,pfu_top-route-11.rst
+center-signoff-12,pfu_center,signoff whole (PASS; database of center-route-13),83.700x186.84,6.6,,5.2,0,0,5010.1,52.5,pfu_top-route-11.rst
+top-route-11,pfu_top,final (make on commit 51c3f07; 2488 list wires held; 134 SLVT swaps),421.20x210.60,1.9,0,-9.9,0,0,3650.6,16.8,pfu_top-route-11.rst
+top-signoff-4,pfu_top,signoff whole (FAIL: routing 497 shorts with supply stacks; drc; lvs; hold -9.8 at FF; database of top-route-11),421.20x210.60,-1.8,,-9.8,0,1063,3650.6,16.8,pfu_top-route-11.rst

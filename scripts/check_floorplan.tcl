@@ -460,8 +460,15 @@ if {$level eq "pfu_top"} {
     [expr {[llength $turned] ? [join $turned ", "] : "every list edge faces its partner"}]
 
   # Plain channels: gaps between partitions, and between a partition and
-  # the north or south die edge
-  set boxes [lmap inst $macros {box_list [$inst getBBox]}]
+  # the north or south die edge. The memories stand in the east column,
+  # whose logic makes it no plain channel.
+  set partitions {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] in {pfu_lane pfu_center}} {
+      lappend partitions $inst
+    }
+  }
+  set boxes [lmap inst $partitions {box_list [$inst getBBox]}]
   set widest 0.0
   set where ""
   foreach a $boxes {
@@ -708,7 +715,7 @@ proc reaches_port {net port {depth 0}} {
   if {$net eq [$port getNet]} {
     return 1
   }
-  if {$depth >= 6} {
+  if {$depth >= 24} {
     return 0
   }
   foreach iterm [$net getITerms] {
