@@ -89,8 +89,19 @@ taken off the double-spaced rule.
 4. Next attempt
 ---------------
 
-top-route-12 holds only the list wires that pass no supply stack and leaves
-the other list nets to the router (section 5).
+top-route-12 (scratch, on the global route of top-route-11) held only the
+list wires that pass no supply stack, 772 of them, and left the other 1,716
+list nets to the router. It stopped after the first optimization iteration
+on the fault of top-route-5::
+
+   [INFO FLW-0048] 772 list nets held as straight M4 wires, 1716 over supply stacks left to the router
+       Completing 100% with 1377 violations.
+   INSTTERM: (INST/CELL/TERM/NET) u_center pfu_center list0_coord[97] list_coord\[97\]
+   [ERROR DRT-0206] checkConnectivity error.
+
+That change is not kept. A list band free of supply stacks needs the
+channel rows under the list bands to be fed another way, or left without
+cells, which changes the top's floorplan and power grid. It is not tried.
 
 5. Figures
 ----------

@@ -116,3 +116,4 @@ center-route-13,pfu_center,final (make from an empty build on commit 51c3f07),83
 center-signoff-12,pfu_center,signoff whole (PASS; database of center-route-13),83.700x186.84,6.6,,5.2,0,0,5010.1,52.5,pfu_top-route-11.rst
 top-route-11,pfu_top,final (make on commit 51c3f07; 2488 list wires held; 134 SLVT swaps),421.20x210.60,1.9,0,-9.9,0,0,3650.6,16.8,pfu_top-route-11.rst
 top-signoff-4,pfu_top,signoff whole (FAIL: routing 497 shorts with supply stacks; drc; lvs; hold -9.8 at FF; database of top-route-11),421.20x210.60,-1.8,,-9.8,0,1063,3650.6,16.8,pfu_top-route-11.rst
+top-route-12,pfu_top,route (scratch; 772 list wires held and 1716 left to the router; failed: DRT-0206 at list0_coord[97]),421.20x210.60,,,,0,not routed,,,pfu_top-route-11.rst

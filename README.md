@@ -6,40 +6,40 @@ The unit is three hardened levels: the top `pfu_top` (stream ingress, registers,
 
 <img src="runs/pfu_top-final.png" width="560" alt="pfu_top routed: four lanes around the tall center, histogram memories at the east edge, M7 straps over the die">
 
-*The unit routed: `pfu_top` with its four lanes and the center in place (421.20 x 210.60 um), run top-route-7 of runs/runs.csv. The routed partitions are in `runs/pfu_lane-final.png` and `runs/pfu_center-final.png`.*
+*The unit routed: `pfu_top` with its four lanes and the center in place (421.20 x 210.60 um), run top-route-11 of runs/runs.csv.*
 
 ## Status
 
-The RTL is frozen, and every level was rebuilt by `make` from an empty build folder on the outline for RTL freeze (specification, section 6.1: lane 133.596 x 87.48 um, center 83.700 x 186.84 um, die 421.20 x 210.60 um). The design is **not signed off**.
+The RTL is frozen, and every level was rebuilt by `make` from an empty build folder on commit `51c3f07`, on the outline for RTL freeze (specification, section 6.1: lane 133.596 x 87.48 um, center 83.700 x 186.84 um, die 421.20 x 210.60 um). The design is **not signed off**.
 
-- `pfu_lane` has **SIGNOFF PASS** (lane-signoff-10, whole run on lane-route-11, `make` on commit `ac2eafc`).
-- `pfu_center` passes every check but `clocks`: 23 port registers are clocked 75 ps after the mean against 55.5 ps allowed (center-signoff-7 on center-route-11, commit `ac2eafc`). The cut of its long clock leaves that fixed its clock slew moved them (runs/partitions-rtl-freeze.rst, section 4).
-- `pfu_top` (top-route-7, `make` on commit `12d45be`, whole run top-signoff-3) fails. Its detailed route on the new outline is not solved: the router stops on 8 list nets (DRT-0206), and straight M4 list wires put in before it were dropped on 972 nets, which are open in this database (runs/pfu_top-route-5.rst). It also fails on 40 loops through the scan-output buffers, fixed in the flow since commit `f3121f2` and not yet rebuilt. It passes DRC, clocks, IR (0.88% against its 2% share, 2.32% before the M7 straps were doubled), the outline goals and crossings, and misses setup by 28.8 ps at one scan output in the functional mode and hold by 12.6 ps at FF in `u_merge`.
-- B0: the RTL and test changes are patches in `eco/`, the ECO flow is `eco.mk`. The lane's B0 (lane-b0-eco-1 on lane-route-11) passes every check but `routing` (seven spacing markers between rerouted and held nets, runs/pfu_lane-b0-eco.rst). The top's B0 waits for a routed A0 top.
+- `pfu_lane` has **SIGNOFF PASS** (lane-signoff-11 on lane-route-12).
+- `pfu_center` has **SIGNOFF PASS** (center-signoff-12 on center-route-13).
+- `pfu_top` (top-route-11, whole run top-signoff-4) fails. It routes with no router violation, and passes structure, equivalence, RTL, electrical, clocks, IR, levels and the outline goals. The straight list wires that are held through detailed routing short to the supply stacks of the vertical channels' rows (497 shorts, so also DRC and LVS), and hold misses by 9.8 ps at FF on 121 endpoints (runs/pfu_top-route-11.rst). Leaving the list nets to the router stops it with DRT-0206 (top-route-5, top-route-12).
+- B0: the RTL and test changes are patches in `eco/`, the ECO flow is `eco.mk`. The lane's B0 (lane-b0-eco-1) passes every check but `routing` (seven spacing markers between rerouted and held nets, runs/pfu_lane-b0-eco.rst). The top's B0 waits for a signed-off A0 top.
 
 Figures come from the runs named in the table, whose sign-off runs use parasitics extracted from the routed layout, 5% OCV and both modes (func and shift) at SS, TT and FF. Figures that depend on the memories rest on their typical-only views and are estimates.
 
 | Target | Required | Lane | Center | Top | Run |
 |---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | PASS | FAIL on `clocks` (port skew) | FAIL | lane-signoff-10, center-signoff-7, top-signoff-3 |
-| Setup at SS, func | >= 0 at 1.111 ns | +43.5 ps | +3.1 ps | -28.8 ps (1 endpoint) | same |
-| Hold at FF | >= 0 | +3.7 ps | +5.9 ps | -12.6 ps (51 endpoints) | same |
-| Clock pins | slew <= 60 ps at TT, port registers within 5% of the period | 49.6 ps, 26.1 ps | 51.0 ps, 74.8 ps (miss) | 28.0 ps, 34.0 ps | same |
-| Slew, capacitance, port buffers | library limits, a buffer at every port | pass | pass | 42 pins over slew (miss) | same |
-| Router violations, DRC, LVS | 0, kit deck, no class beyond a stock block's | 0, pass, pass | 0, pass, pass | 0, pass, 972 open list nets (miss) | same |
-| Static IR drop | 1% per partition, 2% top, 3% in all | 0.43% | 0.58% | 0.88% | same |
-| Power (workload) | reported | 22.2 mW (estimate) | 40.4 mW (estimate) | 159.5 mW for the unit, clock 5.2 mW of the top's own 14.3 mW (estimate) | same |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS | FAIL (routing, drc, lvs, slack, record) | lane-signoff-11, center-signoff-12, top-signoff-4 |
+| Setup at SS, func | >= 0 at 1.111 ns | +43.5 ps | +6.6 ps | -1.8 ps (1 endpoint) | same |
+| Hold at FF | >= 0 | +3.7 ps | +5.2 ps | -9.8 ps (121 endpoints) | same |
+| Clock pins | slew <= 60 ps at TT, port registers within 5% of the period | pass | 57.5 ps, 48.4 ps | pass | same |
+| Slew, capacitance, port buffers | library limits, a buffer at every port | pass | pass | pass | same |
+| Router violations, DRC, LVS | 0, kit deck, no class beyond a stock block's | 0, pass, pass | 0, pass, pass | 0, 1,063 M4 markers, 2 supply shorts (miss) | same |
+| Static IR drop | 1% per partition, 2% top, 3% in all | pass | pass | 0.65% top, at most 0.99% in all | same, `scripts/ir_split.py` (own-checks-3) |
+| Power (workload) | reported | 22.2 mW (estimate) | 40.4 mW (estimate) | 159.6 mW for the unit (estimate) | same |
 | Throughput | >= 0.99 pixels per cycle, at most 8 cycles a frame boundary | 0.9985 at the label port, 7 cycles | | | bench run `test=workload` |
-| SLVT share | <= 28% of cells | 0% | 0% | 0.1% (100 cells) | `cell_summary` of the final stage |
-| Utilization, routed | lanes 54%, center 52% (+/- 2) | 54.0% | 52.7% | | `scripts/check_floorplan.tcl` on final.odb |
-| Outline | 2:1 die, 88,260 to 89,150 um2 | 133.596 x 87.48 um | 83.700 x 186.84 um | 421.20 x 210.60 um, goals pass | top-signoff-3 |
-| Cells (synthesized) | lane 20,000, center 20,000, top 10,000 (estimates) | 22,682 | 24,604 | 16,282 | signoff size check |
-| Spare cells | 3% of cell area, a spare within 25 um of every flop | 3.08%, 17.4 um | 3.51%, 15.7 um | | `scripts/check_floorplan.tcl` on final.odb |
-| Routing layers | partitions M1 to M6, top to M7 with a third of M7 kept free | M6, pass | M6, pass | M7, pass | signoff routing and layer checks |
+| SLVT share | <= 28% of cells | 0% | 0% | 0.2% | `cell_summary` of the final stage |
+| Utilization, routed | lanes 54%, center 52% (+/- 2) | 54.0% | 52.5% | | `scripts/check_floorplan.tcl` on final.odb (own-checks-3) |
+| Outline | 2:1 die, 88,260 to 89,150 um2 | 133.596 x 87.48 um | 83.700 x 186.84 um | 421.20 x 210.60 um, goals pass | top-signoff-4 |
+| Spare cells | 3% of cell area, a spare within 25 um of every flop | 3.08%, 17.4 um | 3.53%, 15.7 um | 4.29%, 16.4 um | `scripts/check_floorplan.tcl` (own-checks-3) |
+| Routing layers | partitions M1 to M6, top to M7 with a third of M7 kept free | M6, pass | M6, pass | M7, 33.4% of M7 tracks kept | signoff, `scripts/check_floorplan.tcl` |
 | Mutants, coverage | 85% of 30 and 70% of 20 in control, 90% of lines and branches | pass | pass | pass | signoff mutants and coverage |
-| Scan | every flop on a chain, at most 1,000 a chain, shift through every chain | 8 chains, longest 506, shift pass | 8 chains, longest 785, shift pass | not run on top-route-7 | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
+| Scan | every flop on a chain, at most 1,000 a chain, shift through every chain | 8 chains, longest 506, shift pass | 8 chains, longest 785, shift pass | 8 chains, longest 574, shift pass | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` (own-checks-3) |
+| Flat timing | setup and hold >= 0 across the hierarchy | | | setup -33.3 ps, hold -66.6 ps at FF (miss) | `scripts/flat_timing.sh` (own-checks-3) |
 
-Open, each in `signoff/pending` with its figure: the center's port skew; the top's routing of the list nets, its scan-output loops (fixed in the flow, not rebuilt), its setup and hold misses and slew; the lane B0's spacing markers; the top's B0; and the project's own flat timing and IR split, not run on a top whose list nets are open.
+Open, each in `signoff/pending` with its figure: the top's list wires against the channels' supply stacks (routing, DRC, LVS), its hold and setup misses, its flat timing in both modes, and the lane B0's spacing markers; the top's B0 and the release wait for them. The top's floorplan check passes only since commit `e34114a`, which fixed two faults of the check itself (runs/pfu_top-route-11.rst, section 5).
 
 Known weaknesses of the verification are listed in `doc/verification.rst`, section 3: mutants of the default draws that no test at the ports can kill (top 2, 18, 28, 101, 107 and 108; lane 103 and 104), each with the argument for it. A register read open across `rst_n` can return the value from before the reset when the `clk` side had already answered; the interface document states it so.
 
