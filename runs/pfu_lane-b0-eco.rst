@@ -32,6 +32,55 @@ markers, each between a rerouted net and a held one::
                             _06082_ and clknet_2_2_0_clk_regs at 93.823 39.372 um
 
 The held nets enter the router as special wiring, against which it does not
-judge corner spacing or end-of-line rules. Holding them as regular fixed
-wires would let it judge them; that needs the wires to be re-encoded, which
-the flow does not do yet. The item is listed in ``signoff/pending``.
+judge corner spacing or end-of-line rules.
+
+Kept wiring as the router's own
+-------------------------------
+
+The kept nets are now special wiring only while the global router runs, so
+that it counts them as blockage and routes just the changed nets. Their
+wires go back on the nets, without guides, before ``detailed_route``, which
+then starts in its incremental mode: it routes the nets that have no wiring,
+judges every rule against the kept wires, and rips up no net without guides.
+All runs below are on the same rebuild of A0 (lane-route-11's flow) and
+route the same 304 nets (170 released across spares in use). Sign-off ran
+``--only routing,drc,lvs,frozen``::
+
+   run              router iterations (violations)        router  DR time  eco stage
+   lane-b0-eco-2    658, 59, 35, 0                        0       10.0 min 1225 s
+   lane-b0-eco-3    1036, 29, 16, 8, 8 ... 8, 66 (17th)   stopped at the 19th iteration
+   lane-b0-eco-4    1026, 21, 8, 0                        0       20.8 min 1768 s
+   lane-b0-eco-5    1028, 21, 8, 0                        0       23.6 min 1962 s
+
+lane-b0-eco-2 is lane-b0-eco-1's flow on the rebuilt A0. Its sign-off
+(lane-b0-signoff-2) found the same seven markers as lane-b0-signoff-1.
+
+lane-b0-eco-3 put the wires back with nothing else changed. From the 3rd
+iteration on, eight markers stayed, all Metal Spacing on M1 and M2 between
+the supply rails and the vias of kept clock nets on cell pins (``clk_regs``,
+``clknet_0_clk_regs``, ``clknet_0_clk``, ``u_list.list_clock``,
+``clknet_0_u_list.list_clock``). These six clock nets carry the CTS rules,
+whose spacing is twice the LEF's. A0 placed those vias at the LEF's spacing
+from the rails, and read back as wiring they are judged by the rule. The
+router can move neither the rails nor the kept nets, so the run was stopped.
+
+lane-b0-eco-4 lifted the clock rules from the kept nets while the router
+ran. It came out clean and so did its sign-off (lane-b0-signoff-3: no rule
+marker, no open or short), but four rerouted nets (``eco_net_26``,
+``net2265``, ``net2266`` on M4 beside ``clk``, ``_00311_`` on M3 beside
+``clknet_0_clk_regs``) came to the LEF's spacing from a clock trunk.
+
+lane-b0-eco-5, the flow now, sets only the rules' M1 and M2 spacing to the
+LEF's while the router runs and keeps the double spacing on the layers the
+trunks use. No rerouted wire lies within a clock rule's spacing of its
+net. The router moved none of the kept nets, and the changed endpoints'
+slacks are setup +43.1 ps at SS and hold +4.8 ps at FF. Its sign-off
+(lane-b0-signoff-4) passed routing (0 rule markers, 0 of 30,992 signal nets
+open, 0 shorts), drc, lvs and frozen.
+
+The first iteration takes ten minutes where the old flow took four and a
+half, because every worker now loads the kept wiring. The router's
+``-droute_end_iter 64`` schedule rips up all nets of a tile in its 17th,
+25th and later iterations, which would take kept nets up too. lane-b0-eco-3
+reached the 17th only because of the clock-rule markers, and there its
+count rose from 8 to 66.

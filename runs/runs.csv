@@ -117,3 +117,5 @@ center-signoff-12,pfu_center,signoff whole (PASS; database of center-route-13),8
 top-route-11,pfu_top,final (make on commit 51c3f07; 2488 list wires held; 134 SLVT swaps),421.20x210.60,1.9,0,-9.9,0,0,3650.6,16.8,pfu_top-route-11.rst
 top-signoff-4,pfu_top,signoff whole (FAIL: routing 497 shorts with supply stacks; drc; lvs; hold -9.8 at FF; database of top-route-11),421.20x210.60,-1.8,,-9.8,0,1063,3650.6,16.8,pfu_top-route-11.rst
 top-route-12,pfu_top,route (scratch; 772 list wires held and 1716 left to the router; failed: DRT-0206 at list0_coord[97]),421.20x210.60,,,,0,not routed,,,pfu_top-route-11.rst
+lane-b0-eco-5,pfu_lane,B0 metal-only ECO (scratch on the A0 rebuild; kept wires regular in detailed routing; 304 nets rerouted),133.596x87.48,43.1,0,4.8,0,0,,54.0,pfu_lane-b0-eco.rst
+lane-b0-signoff-4,pfu_lane,signoff --only routing drc lvs frozen (PASS on all four; database of lane-b0-eco-5; not a whole run),133.596x87.48,,,,0,0,,54.0,pfu_lane-b0-eco.rst

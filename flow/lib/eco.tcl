@@ -1399,15 +1399,16 @@ proc eco::clock_leaves_cache {port} {
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-# The router takes every regular net as its own to route again, so every
-# net but the changed ones is held: its wiring is copied as special wiring,
-# which the routers leave alone, and the wire itself is set aside and put
-# back afterwards. The changed nets lose their wiring and are routed anew.
-# The copies carry a shape type, because special wires without one are
-# lengthened by half their width at each end, which hid the true line ends
-# from the router's end-of-line and corner rules. The router still does not
-# judge corner spacing against special wiring, so a few such errors between
-# a new wire and a held one can remain for sign-off to find.
+# The changed nets lose their wiring and are routed anew, and every other
+# net keeps its wiring. While the global router runs, the kept wiring is
+# copied as special wiring, which it counts as blockage and does not route
+# again, and the wire itself is set aside. The wires go back before detailed
+# routing, so that the detailed router reads them as routing it started from
+# and judges every rule against them. Held as special wiring through
+# detailed routing, they left corner-spacing and end-of-line errors next to
+# new wires that the router did not judge (lane-b0-signoff-1). Kept nets have
+# no guides, so the router routes around them. Any kept net whose wiring it
+# changes all the same counts as rerouted.
 proc eco::route_changed {changed drc_report} {
   set block [ord::get_db_block]
   set rerouted {}
@@ -1440,35 +1441,18 @@ proc eco::route_changed {changed drc_report} {
 
   set held {}
   set released 0
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]]} {
       continue
     }
-    set boxes {}
+    set shapes [wire_shapes $wire]
     set crossing 0
-    set shapes [odb::dbWirePathItr]
-    $shapes begin $wire
-    while {[$shapes getNextPath $path]} {
-      while {[$shapes getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layer [[$via getBottomLayer] getName]
-          lappend boxes [list $via {*}[$shape getViaXY] COREWIRE]
-        } else {
-          set layer [[$shape getTechLayer] getName]
-          set direction [expr {[$shape xMax] - [$shape xMin] >= [$shape yMax] - [$shape yMin] ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
-          lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE $direction]
-        }
-        if {!$crossing && $layer in {M1 M2} && [overlaps $keep_out [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-          set crossing 1
-        }
+    foreach shape $shapes {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer in {M1 M2} && [overlaps $keep_out $x1 $y1 $x2 $y2]} {
+        set crossing 1
+        break
       }
     }
     if {$crossing} {
@@ -1480,16 +1464,15 @@ proc eco::route_changed {changed drc_report} {
       continue
     }
     set special [odb::dbSWire_create $net ROUTED]
-    foreach box $boxes {
-      odb::dbSBox_create $special {*}$box
+    foreach shape $shapes {
+      odb::dbSBox_create $special {*}[lindex $shape 5]
     }
-    lappend held [list $net $wire $special [$wire count]]
+    lappend held [list $net $wire $special [lsort $shapes]]
     $wire detach
     $net clearGuides
     $net setSpecial
   }
   set ::eco::released $released
-  set ::eco::rerouted [llength $rerouted]
   utl::info FLW 41 "[llength $rerouted] nets routed ($released of them crossing spares in use), [llength $held] nets held"
 
   # A0's access points are cleared for the router to find them again. Kept,
@@ -1515,22 +1498,63 @@ proc eco::route_changed {changed drc_report} {
   }
 
   global_route -verbose
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
-  set violations [detailed_route_num_drvs]
 
+  # Kept wiring back on its nets
   set altered 0
+  set rules {}
   foreach entry $held {
-    lassign $entry net wire special count
+    lassign $entry net wire special
     odb::dbSWire_destroy $special
     $net clearSpecial
     odb::dbWire_attach $wire $net
-    if {[$net getWire] ne $wire || [$wire count] != $count} {
+    $net clearGuides
+    if {[$net getWire] ne $wire} {
       incr altered
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set rules [[$net getNonDefaultRule] getName] [$net getNonDefaultRule]
     }
   }
   if {$altered > 0} {
     error "ECO: $altered held nets did not get their wiring back"
   }
+
+  # The clock rules of kept nets take the LEF's spacing on M1 and M2 while
+  # the router runs. It judged the kept vias on cell pins, which A0 placed at
+  # the LEF's spacing from the rails, by the rules' double spacing, and could
+  # neither clear nor move them (8 markers from the 3rd iteration on, run
+  # lane-b0-eco-3). The double spacing stays on the layers the trunks use.
+  set spacings {}
+  foreach rule [dict values $rules] {
+    foreach layer_name {M1 M2} {
+      set layer_rule [$rule getLayerRule [[[ord::get_db] getTech] findLayer $layer_name]]
+      if {$layer_rule ne "NULL"} {
+        lappend spacings [list $layer_rule [$layer_rule getSpacing]]
+        $layer_rule setSpacing [[$layer_rule getLayer] getSpacing]
+      }
+    }
+  }
+
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+  set violations [detailed_route_num_drvs]
+
+  foreach entry $spacings {
+    lassign $entry layer_rule spacing
+    $layer_rule setSpacing $spacing
+  }
+
+  set moved 0
+  foreach entry $held {
+    lassign $entry net wire special shapes
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [lsort [wire_shapes $wire]] ne $shapes} {
+      lappend rerouted $net
+      incr moved
+    }
+  }
+  set ::eco::rerouted [llength $rerouted]
+  utl::info FLW 44 "$moved held nets moved by the router"
+
   set open 0
   foreach net $rerouted {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
@@ -1538,9 +1562,39 @@ proc eco::route_changed {changed drc_report} {
     }
   }
   if {$open > 0} {
-    error "ECO: $open changed nets left without wiring"
+    error "ECO: $open rerouted nets left without wiring"
   }
   return $violations
+}
+
+# Shapes of a wire, each as its layer and box and the arguments that copy it
+# as special wiring. The copies carry a shape type, because special wires
+# without one are lengthened by half their width at each end.
+proc eco::wire_shapes {wire} {
+  set shapes {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+        set copy [list $via {*}[$shape getViaXY] COREWIRE]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        set direction [expr {[$shape xMax] - [$shape xMin] >= [$shape yMax] - [$shape yMin] ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+        set copy [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE $direction]
+      }
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $copy]
+    }
+  }
+  return $shapes
 }
 
 set eco::released 0

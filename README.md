@@ -15,7 +15,7 @@ The RTL is frozen, and every level was rebuilt by `make` from an empty build fol
 - `pfu_lane` has **SIGNOFF PASS** (lane-signoff-11 on lane-route-12).
 - `pfu_center` has **SIGNOFF PASS** (center-signoff-12 on center-route-13).
 - `pfu_top` (top-route-11, whole run top-signoff-4) fails. It routes with no router violation, and passes structure, equivalence, RTL, electrical, clocks, IR, levels and the outline goals. The straight list wires that are held through detailed routing short to the supply stacks of the vertical channels' rows (497 shorts, so also DRC and LVS), and hold misses by 9.8 ps at FF on 121 endpoints (runs/pfu_top-route-11.rst). Leaving the list nets to the router stops it with DRT-0206 (top-route-5, top-route-12).
-- B0: the RTL and test changes are patches in `eco/`, the ECO flow is `eco.mk`. The lane's B0 (lane-b0-eco-1) passes every check but `routing` (seven spacing markers between rerouted and held nets, runs/pfu_lane-b0-eco.rst). The top's B0 waits for a signed-off A0 top.
+- B0: the RTL and test changes are patches in `eco/`, the ECO flow is `eco.mk`. The lane's B0 flow now routes the ECO against the kept wires as regular wiring. Its scratch run lane-b0-eco-5 passes `routing`, `drc`, `lvs` and `frozen` (lane-b0-signoff-4, a partial run). A whole B0 sign-off by `make b0` on this commit has not been run (runs/pfu_lane-b0-eco.rst). The top's B0 waits for a signed-off A0 top.
 
 Figures come from the runs named in the table, whose sign-off runs use parasitics extracted from the routed layout, 5% OCV and both modes (func and shift) at SS, TT and FF. Figures that depend on the memories rest on their typical-only views and are estimates.
 
@@ -39,7 +39,7 @@ Figures come from the runs named in the table, whose sign-off runs use parasitic
 | Scan | every flop on a chain, at most 1,000 a chain, shift through every chain | 8 chains, longest 506, shift pass | 8 chains, longest 785, shift pass | 8 chains, longest 574, shift pass | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` (own-checks-3) |
 | Flat timing | setup and hold >= 0 across the hierarchy | | | setup -33.3 ps, hold -66.6 ps at FF (miss) | `scripts/flat_timing.sh` (own-checks-3) |
 
-Open, each in `signoff/pending` with its figure: the top's list wires against the channels' supply stacks (routing, DRC, LVS), its hold and setup misses, its flat timing in both modes, and the lane B0's spacing markers; the top's B0 and the release wait for them. The top's floorplan check passes only since commit `e34114a`, which fixed two faults of the check itself (runs/pfu_top-route-11.rst, section 5).
+Open, each in `signoff/pending` with its figure: the top's list wires against the channels' supply stacks (routing, DRC, LVS), its hold and setup misses, its flat timing in both modes, and the top's B0 and the release wait for them. The top's floorplan check passes only since commit `e34114a`, which fixed two faults of the check itself (runs/pfu_top-route-11.rst, section 5).
 
 Known weaknesses of the verification are listed in `doc/verification.rst`, section 3: mutants of the default draws that no test at the ports can kill (top 2, 18, 28, 101, 107 and 108; lane 103 and 104), each with the argument for it. A register read open across `rst_n` can return the value from before the reset when the `clk` side had already answered; the interface document states it so.
 
