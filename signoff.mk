@@ -116,7 +116,11 @@ flat-timing:
 	$(call flat_check,func shift)
 
 # The functional mode with clk tightened to 0.6 ns must fail on setup, and not
-# on reading or linking
+# on reading or linking. With the lane's list_done net cut out of its SPEF, the
+# four lane instances leave that boundary net half annotated, and the same mode
+# must fail on unannotated drivers.
+FLAT_CUT := $(FLAT_OUT)/cut
+
 flat-timing-bad:
 	@mkdir -p $(FLAT_OUT)/break
 	@if FLAT_TIMING_BREAK=1 FLAT_RUNS=$(SIGNOFF_RUNS) FLAT_OUT=$(FLAT_OUT)/break \
@@ -126,4 +130,18 @@ flat-timing-bad:
 	@! grep -q "^FAIL read" $(FLAT_OUT)/break/flat_timing_bad.log \
 	  && grep -E "^func +slow +-[0-9.]+ " $(FLAT_OUT)/break/flat_timing_bad.log \
 	  || { cat $(FLAT_OUT)/break/flat_timing_bad.log; echo "flat-timing-bad: the check did not fail on setup"; exit 1; }
+	@rm -rf $(FLAT_CUT) && mkdir -p $(FLAT_CUT)/runs/pfu_lane-full/parasitics
+	@for level in pfu_center pfu_top; do ln -s $(abspath $(SIGNOFF_RUNS))/$$level-full $(FLAT_CUT)/runs/; done
+	@ln -s $(abspath $(SIGNOFF_RUNS))/pfu_lane-full/layout $(FLAT_CUT)/runs/pfu_lane-full/
+	@for tag in SS FF; do \
+	  awk '$$2 == "list_done" && !id {id = $$1} $$1 == "*D_NET" {cut = ($$2 == id)} !cut; $$1 == "*END" {cut = 0}' \
+	    $(SIGNOFF_RUNS)/pfu_lane-full/parasitics/$$tag.spef > $(FLAT_CUT)/runs/pfu_lane-full/parasitics/$$tag.spef; \
+	done
+	@if FLAT_RUNS=$(FLAT_CUT)/runs FLAT_OUT=$(FLAT_CUT) \
+	    scripts/flat_timing.sh func > $(FLAT_CUT)/flat_timing_cut.log 2>&1; then \
+	  echo "flat-timing-bad: the check passed a lane SPEF without list_done"; exit 1; \
+	fi
+	@! grep -q "^FAIL read" $(FLAT_CUT)/flat_timing_cut.log \
+	  && grep -E "^func +(slow|fast) +([^ ]+ +){7}[1-9][0-9]* +FAIL$$" $(FLAT_CUT)/flat_timing_cut.log \
+	  || { cat $(FLAT_CUT)/flat_timing_cut.log; echo "flat-timing-bad: the check did not fail on unannotated drivers"; exit 1; }
 	@echo "flat-timing-bad: failed as it must"

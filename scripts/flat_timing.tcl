@@ -165,10 +165,26 @@ proc read_parasitics {file args} {
   }
 }
 
-foreach {instance level} $partition_of {
-  read_parasitics $spef($level) -path $instance
-}
+# A partition net that ends at a port is added to the parasitic network of
+# the top's net outside that port, and joins it at the hierarchical pin. The
+# top's file must be read first, because it makes a new network for each of
+# its nets and would drop every partition half read before it.
 read_parasitics $spef(pfu_top)
+
+# Partition copies with port coupling grounded
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set folder $out_dir/spef/${mode}_$corner
+file mkdir $folder
+foreach level {pfu_lane pfu_center} {
+  set copy $folder/$level.spef
+  if {[catch {exec $python [file dirname [info script]]/flat_spef.py $spef($level) $copy} message]} {
+    give_up "$spef($level): $message"
+  }
+  set partition_spef($level) $copy
+}
+foreach {instance level} $partition_of {
+  read_parasitics $partition_spef($level) -path $instance
+}
 
 # A driver without parasitics counts only when it has a load, because spare
 # outputs and unused memory bits drive nothing and are never routed
