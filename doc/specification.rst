@@ -716,6 +716,12 @@ grid is M7 straps over the whole die within the two thirds left, dropping onto
 the partitions' M6 straps, with M6 straps in the top's channels. The
 memories' supply pins reach the grid.
 
+The list wires cross the vertical channels on every second M4 track, so no
+supply shape may stand on M4 across a rail there. In these two channels the
+rails reach each M5 strap through an M3 strap beneath it, and the M3 strap
+joins the M5 strap by single vias on free M4 tracks, about every 1.1 um.
+Elsewhere the rails reach the M5 straps by the usual via stacks.
+
 6.5  Spare cells
 ----------------
 

@@ -119,3 +119,5 @@ top-signoff-4,pfu_top,signoff whole (FAIL: routing 497 shorts with supply stacks
 top-route-12,pfu_top,route (scratch; 772 list wires held and 1716 left to the router; failed: DRT-0206 at list0_coord[97]),421.20x210.60,,,,0,not routed,,,pfu_top-route-11.rst
 lane-b0-eco-5,pfu_lane,B0 metal-only ECO (scratch on the A0 rebuild; kept wires regular in detailed routing; 304 nets rerouted),133.596x87.48,43.1,0,4.8,0,0,,54.0,pfu_lane-b0-eco.rst
 lane-b0-signoff-4,pfu_lane,signoff --only routing drc lvs frozen (PASS on all four; database of lane-b0-eco-5; not a whole run),133.596x87.48,,,,0,0,,54.0,pfu_lane-b0-eco.rst
+top-route-13,pfu_top,final (scratch checkout of this record's flow files; M3 straps in the vertical channels; chains end at their pins; 2816 list wires held; 85 SLVT swaps),421.20x210.60,-3.3,-3.4,-2.9,0,0,3583.6,16.5,pfu_top-route-13.rst
+top-signoff-5,pfu_top,signoff whole (FAIL: slack open at -12.1 setup and -6.1 hold; routing drc lvs only on stale pending rows; levels on restreamed partition GDS; database of top-route-13),421.20x210.60,-12.1,,-6.1,0,0,3583.6,16.5,pfu_top-route-13.rst

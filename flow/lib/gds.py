@@ -81,7 +81,11 @@ def main():
             errors += 1
     if errors:
         sys.exit(1)
-    result.write(out_file)
+    # Without timestamps the stream is the same for the same layout, so a
+    # rebuilt GDS keeps the hash that the sign-off of its level judged
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(out_file, options)
     print(f"wrote {out_file}: {result.cells()} cells")
 
 

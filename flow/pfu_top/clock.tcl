@@ -345,10 +345,13 @@ proc place_stages {points extra start_net name} {
   set stages [expr {$count + $extra}]
 
   # Stage k is a repeater where it starts a new 60 um stretch, else a delay
-  # stage
+  # stage. The first stage stands at the start and the last at the end. The
+  # router takes a net into a partition's clock pin for a leaf net, free of
+  # the clock's M4 floor, and with the last stage a stretch short of the pin
+  # it ran 32 um of M2 at 105 ps of slew into u_lane1 (top-signoff-4).
   set spots {}
   for {set step 0} {$step < $stages} {incr step} {
-    set along [expr {$length * $step / $stages}]
+    set along [expr {$stages > 1 ? $length * $step / ($stages - 1) : 0.0}]
     set stretch [expr {($step * $count) / $stages}]
     set previous [expr {$step == 0 ? -1 : (($step - 1) * $count) / $stages}]
     set master [expr {$stretch != $previous ? $stage_master : $delay_master}]

@@ -13,9 +13,11 @@ set route_memory_hold_margin   15
 
 # The merge's flops hang on two clock chains that share only the root, and
 # they lost 18.6 ps of hold at FF between global route and the routed
-# database of top-route-7. They keep 14 ps more. A 20 ps margin on every
-# flop asked for more hold buffers than repair may add (RSZ-0060, top-route-9).
-set route_extra_hold_cells     u_merge.*
+# database of top-route-7. They keep 14 ps more, and so do the list
+# handshake's, which lost 16 ps from lane 3 in top-route-11. A 20 ps margin on
+# every flop asked for more hold buffers than repair may add (RSZ-0060,
+# top-route-9).
+set route_extra_hold_cells     {u_merge.* u_list.*}
 set route_extra_hold_margin    14
 
 set fill_cells {

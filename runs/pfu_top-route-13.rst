@@ -1,0 +1,138 @@
+Top with M3 straps in the vertical channels: top-route-13
+=========================================================
+
+top-route-13 is ``make pfu_top-gds`` from the power grid on, on the
+partitions of lane-route-12 and center-route-13, run in a scratch checkout
+whose flow files are those of the commit that carries this record. Its whole
+sign-off run is top-signoff-5.
+
+1. Causes found in top-signoff-4
+--------------------------------
+
+The shorts of top-signoff-4 (routing, DRC, LVS) came from the supply stacks
+of the vertical channels. pdngen joins each M2 rail to each M5 strap by a
+stack of VIA23, VIA34 and VIA45, and the VIA45 array leaves a 46 nm M4 pad on
+the rail. A rail lies midway between two M4 tracks, so each pad takes two
+tracks, and the held list wires use every second M4 track across the
+channels::
+
+   VDD VIA VIA45_1_2_58_58 243972 120667 244092 120713
+   VDD VIA VIA34_1_2_58_52 243986 120673 244078 120707
+   VDD VIA VIA23_1_3_36_36 243982 120676 244082 120704
+
+The hold miss at the inputs of ``u_lane1`` came from the global router. It
+keeps the clock's M4 floor only for nets that reach no register clock pin,
+and a partition's ``clk`` pin is a register clock pin in its timing view, so
+the last net of each partition's chain was routed as a signal. The chain's
+stages were spread evenly from the root, so that net was a whole stretch
+long, and ``clknet_chain_5_5`` ran 32 um of M2 at 104.7 ps of slew. A
+diagnostic global route on top-route-11's tree found 484 of 893 clock nets
+with more than 5 um on M2 or M3, all of them leaf nets.
+
+The 57 ps between flat timing and the view-based sign-off was a fault of the
+flat-timing script, not of the views. The script read the top's SPEF after
+the partitions', which replaced the partition half of every net that crosses
+a partition pin. The views are written one corner a session and without a
+driving cell, as they must be.
+
+2. Changes
+----------
+
+The table lists the changes of this run and what each was meant to gain.
+
+======================================  ==========================================
+Change                                  Aim
+======================================  ==========================================
+``flow/pfu_top/pdn.tcl``: in the two    no supply shape on M4 across a rail where
+vertical channels the VIA34 and VIA45   the list wires run; rails still within
+of the rail stacks are removed, an M3   0.6 um of M3 from a join
+strap under each M5 strap takes the
+rails' VIA23, and single VIA34 and
+VIA45 join M3 to M5 on free M4 tracks
+every 1.08 um or so
+``flow/pfu_top/clock.tcl``: the first   the last net of every chain, the only one
+stage of a chain stands at its start    the router may take below M4, is a few
+and the last at its end                 um long
+``flow/pfu_top/routing.tcl``:           the 16 ps that lane 3's ``list_done``
+``u_list.*`` keeps 14 ps more hold,     lost into ``u_list`` in top-route-11
+as ``u_merge.*`` does
+``scripts/flat_timing.tcl``: the        flat timing that agrees with the views
+top's SPEF read first, port coupling
+of the partitions grounded
+======================================  ==========================================
+
+The grid stage reported::
+
+   [INFO FLW-0053] vertical channels: 6348 stack shapes removed, 8 M3 straps, 996 joins to M5
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+After the tree, the last stage of each partition's chain stood 0.84 to
+1.25 um from the partition's clock pin, and the leaf nets into the
+partitions had 1.7 to 4.6 um of guides below M4.
+
+3. Results
+----------
+
+Global route ended with no overflow, setup +7.9 ps and hold +6.2 ps, with 716
+hold buffers where top-route-11 needed 944. Detailed routing held 2,816 list
+nets as straight M4 wires and finished with no violation::
+
+   [INFO FLW-0048] 2816 list nets held as straight M4 wires
+   [INFO DRT-0199]   Number of violations = 0.
+
+The SLVT stage took setup from -56.5 ps to -3.3 ps (85 cells, and 52 drivers
+for slew). The flow's own figures and those of top-signoff-5 are compared
+with top-route-11 below.
+
+==============================  ==================  ==================
+Figure                          top-route-11        top-route-13
+==============================  ==================  ==================
+router violations               0                   0
+shorts (sign-off ``routing``)   497                 0
+LVS                             VDD and VSS to      pass
+                                list nets
+setup at SS, sign-off           -1.8 ps             -12.1 ps (5 scan
+                                                    outputs of lane 0)
+hold at FF, sign-off            -9.8 ps, 121        -5.2 ps, 14
+                                endpoints           endpoints
+hold at SS, sign-off            -3.7 ps, 1          -6.1 ps, 1
+==============================  ==================  ==================
+
+4. Sign-off
+------------
+
+The whole run top-signoff-5 (in the scratch checkout, so without the lock
+comparison) passed placement, structure, grid, design, equivalence,
+parasitics, electrical, corners, crossings, bench, power, coverage, mutants,
+macros, gate simulation, exceptions, constraints, clocks, SDC, RTL, IR and
+the outline goals. ``routing``, ``drc`` and ``lvs`` failed only on their
+pending rows, which nothing failed under any more::
+
+   fail pending/*: nothing fails under the pending row pfu_top:routing: remove the row
+   fail pending/*: nothing fails under the pending row pfu_top:drc: remove the row
+   fail pending/*: nothing fails under the pending row pfu_top:lvs: remove the row
+
+``levels`` failed because the make of this run had streamed the partitions'
+GDS again, with new timestamps, through links into the main build folder,
+so no partition run had judged those files. ``flow/lib/gds.py`` now writes
+no timestamps, and the partitions were run whole again on the new streams
+(lane-signoff-12, center-signoff-13).
+
+``slack`` stayed open on three kinds of paths::
+
+   fail output_setup/func/SS: -0.012054 ns (at least 0), u_lane0/scan_out[2] to scan_out[18]; 5 of 146 endpoints miss
+   fail hold/func/SS: -0.006129 ns (at least 0), scan_in[0] to u_ingress.pixel_spare[1]_reg/SI; 1 of 12251 endpoints miss
+   fail hold/func/FF: -0.005196 ns (at least 0), hm_tdata[33] to u_ingress.heat_spare[33]_reg/D; 14 of 12251 endpoints miss
+
+The scan outputs of lane 0 cross the die to the south pins, and the lane's
+own output drives 24.6 fF of top wire before the first buffer (466 ps from
+its clock pin at SS). The flow's timing put these paths above its 5 ps SLVT
+target, so the buffers on them stayed LVT and RVT. The hold misses at FF are
+heatmap inputs into the ingress (two RVT cells between port and flop, so no
+slower twin exists) and the merge's FIFO of lane 2, which lost 23 ps between
+global route and sign-off despite its 14 ps of extra margin. The worst list
+input of ``u_lane1`` is now at -0.9 ps, against -9.8 ps in top-signoff-4.
+
+These went into top-route-14: setup margin 20 ps at global route, and 20 ps
+of extra hold margin on ``u_merge``, ``u_list`` and ``u_ingress``.
