@@ -3,7 +3,10 @@
 # ============================================================================
 
 set route_threads              8
-set route_setup_margin         10
+
+# The scan outputs of lane 0 cross the die to the south pins, and sign-off's
+# extraction read them 9 ps later than the flow's (top-signoff-5)
+set route_setup_margin         20
 
 # Hold repair at global route did not finish while the clock tree crossed
 # the partitions (2,520 endpoints, worst -275 ps). With every clock net kept
@@ -13,12 +16,13 @@ set route_memory_hold_margin   15
 
 # The merge's flops hang on two clock chains that share only the root, and
 # they lost 18.6 ps of hold at FF between global route and the routed
-# database of top-route-7. They keep 14 ps more, and so do the list
-# handshake's, which lost 16 ps from lane 3 in top-route-11. A 20 ps margin on
-# every flop asked for more hold buffers than repair may add (RSZ-0060,
-# top-route-9).
-set route_extra_hold_cells     {u_merge.* u_list.*}
-set route_extra_hold_margin    14
+# database of top-route-7, and up to 23 ps from lane 2 in top-route-13. The
+# list handshake lost 16 ps from lane 3 in top-route-11, and the heatmap
+# ingress 11 ps from its ports in top-route-13. These flops keep 20 ps more.
+# The same margin on every flop asked for more hold buffers than repair may
+# add (RSZ-0060, top-route-9).
+set route_extra_hold_cells     {u_merge.* u_list.* u_ingress.*}
+set route_extra_hold_margin    20
 
 set fill_cells {
   DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
