@@ -84,3 +84,39 @@ half, because every worker now loads the kept wiring. The router's
 25th and later iterations, which would take kept nets up too. lane-b0-eco-3
 reached the 17th only because of the clock-rule markers, and there its
 count rose from 8 to 66.
+
+Whole runs by make
+------------------
+
+lane-b0-eco-6 is ``make b0-pfu_lane-views b0-pfu_lane-gds`` on commit
+``923453c``, on the A0 lane of lane-route-12. It used 72 spares for 6
+changed endpoints and rerouted 304 nets, and the router went from 1,028 to
+21, 8 and 0 violations. Its whole sign-off lane-b0-signoff-5 gave
+``SIGNOFF PASS`` (30 checks passed, 4 not applicable): routing with no rule
+marker, open or short, DRC and LVS clean, ``frozen`` with no change,
+``equiv`` on 4,043 of 4,043 registers, setup +43.1 ps at SS, hold +4.1 ps at
+FF, IR drop 0.36% on VDD and 0.43% on VSS. It was not run with
+``--record``.
+
+The top's B0 flow was tried on top-route-11 (top-b0-trial-1, with make's
+``-o`` on A0's stamps so that no A0 stage ran). Put back as plain wiring
+before detailed routing, the kept list wires showed the router A0's shorts
+to the channel supply stacks, and it stood at 1,884 violations at 70% of its
+first pass, so it was stopped. ``eco::route_changed`` now takes a list of
+nets that stay special through detailed routing, and the top passes the
+list nets that its own detailed route holds. For the lane the list is
+empty. top-b0-trial-2 used 19 spares, among them the scan flop for
+``LIST_FULL`` (85th in chain 3), rerouted 130 nets and ended with no router
+violation. Its partial sign-off passed ``equiv`` and ``frozen`` (no change,
+174 nets rerouted). ``routing``, ``drc`` and ``lvs`` failed on exactly A0's
+markers of top-signoff-4, none on a net of the ECO. ``list_full`` has
++68.8 ps of hold at FF. The router kept one M3 marker between VDD and the
+kept clock net ``clk_region_north_6`` from its 5th to its 24th iteration,
+under the clock rule's double spacing, and cleared it in the 25th by
+ripping up a tile, which moved 13 kept nets. The top's B0 on the A0
+database of top-route-14 has not been run.
+
+Changing ``flow/lib/eco.tcl`` changes the lane's ECO stamp, so the next
+``make b0`` runs the lane's ECO again. Its result should be the same, since
+the list of held nets is empty there, but lane-b0-signoff-5 judged the
+database built before the change.

@@ -136,3 +136,47 @@ input of ``u_lane1`` is now at -0.9 ps, against -9.8 ps in top-signoff-4.
 
 These went into top-route-14: setup margin 20 ps at global route, and 20 ps
 of extra hold margin on ``u_merge``, ``u_list`` and ``u_ingress``.
+
+5. top-route-14
+---------------
+
+top-route-14 is ``make pfu_top-gds`` from global route on, with the margins
+of section 4, on commit ``0b430f1``. It was run in a scratch checkout with
+the same flow files, and its build folder was then copied into the main one,
+where only the top's GDS was streamed again. Global route ended with no
+overflow, setup +6.8 ps and hold +6.2 ps, with 1,805 hold buffers (1,356
+flops kept 20 ps more). Detailed routing held 2,816 list wires and ended with
+no violation. The SLVT stage took setup from -41.5 ps to -0.3 ps with 22
+cells, and hold stayed at -0.5 ps.
+
+Its whole run is top-signoff-6. The figures of its slack check are compared
+with top-signoff-5 below.
+
+==============================  ====================  ====================
+Figure                          top-signoff-5         top-signoff-6
+==============================  ====================  ====================
+setup at SS (scan outputs of    -12.1 ps, 5           -24.0 ps, 3
+lane 0)                         endpoints             endpoints
+hold at FF                      -5.2 ps, 14           -0.5 ps, 1 (list
+                                endpoints             input of u_lane1)
+hold at SS                      -6.1 ps, 1            -6.6 ps, 1
+==============================  ====================  ====================
+
+The hold misses at FF of the ingress and the merge are gone. What is left:
+
+- Lane 0's scan outputs reach the south pins through RVT buffers of the
+  placement repair (``place6661``, a ``BUFx3``, and ``output450``, a
+  ``BUFx2``) that each drive 20 to 28 fF, at 160 to 200 ps of slew. The
+  flow's own timing put these paths above its SLVT target, and its estimate
+  at global route above the 20 ps margin, so neither repair touched them.
+  Sign-off reads them 24 ps short of the 555.5 ps port budget.
+- ``scan_in[0]`` to ``u_ingress.pixel_spare[1]_reg/SI`` misses hold at SS by
+  6.6 ps in both modes. The margins of this run did not move it, and the
+  flow's own timing did not show it, so its cause is not found yet.
+- The list input ``u_lane1/list_coord[146]`` misses hold at FF by 0.5 ps. The
+  list nets are held straight and get no hold buffer, so only the clock of
+  ``u_lane1`` against that of ``u_center`` can move it.
+
+No further run from global route fitted into this pass. The next one should
+size the buffers of the scan outputs at global route, and find why the flow
+does not see the hold miss at ``scan_in[0]``.

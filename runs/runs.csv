@@ -121,3 +121,9 @@ lane-b0-eco-5,pfu_lane,B0 metal-only ECO (scratch on the A0 rebuild; kept wires 
 lane-b0-signoff-4,pfu_lane,signoff --only routing drc lvs frozen (PASS on all four; database of lane-b0-eco-5; not a whole run),133.596x87.48,,,,0,0,,54.0,pfu_lane-b0-eco.rst
 top-route-13,pfu_top,final (scratch checkout of this record's flow files; M3 straps in the vertical channels; chains end at their pins; 2816 list wires held; 85 SLVT swaps),421.20x210.60,-3.3,-3.4,-2.9,0,0,3583.6,16.5,pfu_top-route-13.rst
 top-signoff-5,pfu_top,signoff whole (FAIL: slack open at -12.1 setup and -6.1 hold; routing drc lvs only on stale pending rows; levels on restreamed partition GDS; database of top-route-13),421.20x210.60,-12.1,,-6.1,0,0,3583.6,16.5,pfu_top-route-13.rst
+top-route-14,pfu_top,final (make from global route on commit 0b430f1 in a scratch checkout; 20 ps extra hold margin on merge list and ingress; 1805 hold buffers; 22 SLVT swaps),421.20x210.60,-0.3,-0.3,-0.5,0,0,,16.9,pfu_top-route-13.rst
+lane-signoff-12,pfu_lane,signoff whole (PASS; database of lane-route-12 with its GDS streamed without timestamps),133.596x87.48,43.5,,3.7,0,0,4187.2,54.0,pfu_top-route-13.rst
+center-signoff-13,pfu_center,signoff whole (PASS; database of center-route-13 with its GDS streamed without timestamps),83.700x186.84,6.6,,5.2,0,0,5010.1,52.5,pfu_top-route-13.rst
+lane-b0-eco-6,pfu_lane,B0 metal-only ECO (make b0-pfu_lane-views b0-pfu_lane-gds on 923453c; 72 spares; 304 nets rerouted),133.596x87.48,43.1,0,4.1,0,0,,54.0,pfu_lane-b0-eco.rst
+lane-b0-signoff-5,pfu_lane,signoff whole of pfu_lane_b0 (PASS; database of lane-b0-eco-6),133.596x87.48,43.1,,4.1,0,0,,54.0,pfu_lane-b0-eco.rst
+top-b0-trial-2,pfu_top,B0 ECO on top-route-11 (list nets held through detailed routing; 19 spares; 130 nets rerouted; signoff --only routing drc lvs frozen equiv: equiv frozen pass; routing drc lvs fail on A0's markers),421.20x210.60,,,,0,1063,,,pfu_lane-b0-eco.rst

@@ -1409,8 +1409,19 @@ proc eco::clock_leaves_cache {port} {
 # new wires that the router did not judge (lane-b0-signoff-1). Kept nets have
 # no guides, so the router routes around them. Any kept net whose wiring it
 # changes all the same counts as rerouted.
-proc eco::route_changed {changed drc_report} {
+#
+# Nets named in held_names stay special through detailed routing as well and
+# get their wires back only after it. They must be exactly the nets that the
+# level's own detailed route held so, because the router never judged their
+# wires in A0 and would now meet faults that are A0's.
+proc eco::route_changed {changed drc_report {held_names {}}} {
   set block [ord::get_db_block]
+  set kept_special {}
+  foreach name $held_names {
+    if {![dict exists $changed $name]} {
+      dict set kept_special $name 1
+    }
+  }
   set rerouted {}
   foreach net [dict values $changed] {
     if {[$net isSpecial]} {
@@ -1502,15 +1513,14 @@ proc eco::route_changed {changed drc_report} {
   # Kept wiring back on its nets
   set altered 0
   set rules {}
+  set still_held {}
   foreach entry $held {
-    lassign $entry net wire special
-    odb::dbSWire_destroy $special
-    $net clearSpecial
-    odb::dbWire_attach $wire $net
-    $net clearGuides
-    if {[$net getWire] ne $wire} {
-      incr altered
+    set net [lindex $entry 0]
+    if {[dict exists $kept_special [$net getName]]} {
+      lappend still_held $entry
+      continue
     }
+    incr altered [restore_wire $entry]
     if {[$net getNonDefaultRule] ne "NULL"} {
       dict set rules [[$net getNonDefaultRule] getName] [$net getNonDefaultRule]
     }
@@ -1518,6 +1528,7 @@ proc eco::route_changed {changed drc_report} {
   if {$altered > 0} {
     error "ECO: $altered held nets did not get their wiring back"
   }
+  utl::info FLW 55 "[llength $still_held] nets held as special wiring through detailed routing"
 
   # The clock rules of kept nets take the LEF's spacing on M1 and M2 while
   # the router runs. It judged the kept vias on cell pins, which A0 placed at
@@ -1543,6 +1554,13 @@ proc eco::route_changed {changed drc_report} {
     $layer_rule setSpacing $spacing
   }
 
+  foreach entry $still_held {
+    incr altered [restore_wire $entry]
+  }
+  if {$altered > 0} {
+    error "ECO: $altered held nets did not get their wiring back"
+  }
+
   set moved 0
   foreach entry $held {
     lassign $entry net wire special shapes
@@ -1565,6 +1583,16 @@ proc eco::route_changed {changed drc_report} {
     error "ECO: $open rerouted nets left without wiring"
   }
   return $violations
+}
+
+# Gives a held net its own wire back, and 1 if that failed
+proc eco::restore_wire {entry} {
+  lassign $entry net wire special
+  odb::dbSWire_destroy $special
+  $net clearSpecial
+  odb::dbWire_attach $wire $net
+  $net clearGuides
+  return [expr {[$net getWire] ne $wire}]
 }
 
 # Shapes of a wire, each as its layer and box and the arguments that copy it

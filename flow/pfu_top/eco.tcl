@@ -82,7 +82,24 @@ eco::write_rows $build_dir/reports/eco.spares.csv {spare master net} $spares
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set violations [eco::route_changed $eco::touched $build_dir/reports/eco.drc.rpt]
+
+# A0's detailed route held every list net, lane pin to center pin, as a
+# straight special M4 wire, and so does this one. Put back as plain wiring,
+# the list wires showed the router A0's shorts to the supply stacks in the
+# vertical channels, which it cannot clear (1,884 violations at 70% of its
+# first pass, against 760 with the list nets held).
+set list_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0 || [$net isSpecial]} {
+    continue
+  }
+  if {[lsort [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]] eq {pfu_center pfu_lane}} {
+    lappend list_nets [$net getName]
+  }
+}
+
+set violations [eco::route_changed $eco::touched $build_dir/reports/eco.drc.rpt $list_nets]
 set antenna_nets [check_antennas -report_file $build_dir/reports/eco.antenna.rpt]
 check_placement
 
