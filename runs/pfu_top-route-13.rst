@@ -177,6 +177,36 @@ The hold misses at FF of the ingress and the merge are gone. What is left:
   list nets are held straight and get no hold buffer, so only the clock of
   ``u_lane1`` against that of ``u_center`` can move it.
 
+top-signoff-6 ended as ``SIGNOFF OPEN pfu_top (not signed off): 28 passed;
+open: slack, record``. Routing, DRC (190 of 946 windows), LVS, IR (0.88% on
+VDD, at the second histogram memory) and ``levels`` passed, the last on the
+partitions' runs lane-signoff-12 and center-signoff-13.
+
+6. Own checks on top-route-14
+-----------------------------
+
+``make signoff-scripts`` (own-checks-5) passed the reset check, the
+floorplan check and scan shift at every level. ``ir-split`` failed at first
+because top-signoff-6 had not yet written its report, and passed when run
+again after it (top 0.88%, at most 0.99% in all). Flat timing, with both
+halves of every boundary net now annotated and no driver left without
+parasitics, failed in both modes:
+
+======  ======  ==========  ========  ==========  ========
+Mode    Corner  Setup WNS   Failing   Hold WNS    Failing
+======  ======  ==========  ========  ==========  ========
+func    SS      -57.4 ps    14        -15.1 ps    1
+func    FF      +136.5 ps   0         -16.5 ps    491
+shift   SS      +846.3 ps   0         -15.1 ps    1
+shift   FF      +969.8 ps   0         -16.5 ps    491
+======  ======  ==========  ========  ==========  ========
+
+The worst setup path enters at ``scan_in[21]`` and reaches lane 0 over a top
+wire so slow that the lane's first cell (``u_lane0/hold6221``) takes 273 ps.
+The lane's timing view gives its input a pin load but no slew limit, so the
+view-based sign-off does not see this. The worst hold paths run from the
+center's list registers into ``u_lane1``'s list, on the straight list nets.
+
 No further run from global route fitted into this pass. The next one should
 size the buffers of the scan outputs at global route, and find why the flow
 does not see the hold miss at ``scan_in[0]``.
