@@ -203,7 +203,8 @@ shift   FF      +969.8 ps   0         -16.5 ps    491
 
 The worst setup path enters at ``scan_in[21]`` and reaches lane 0 over a top
 wire so slow that the lane's first cell (``u_lane0/hold6221``) takes 273 ps.
-The lane's timing view gives its input a pin load but no slew limit, so the
+The lane's timing view gives its inputs a pin load, setup and hold values that
+do not depend on the input slew, and no slew limit, so the
 view-based sign-off does not see this. The worst hold paths run from the
 center's list registers into ``u_lane1``'s list, on the straight list nets.
 
