@@ -184,6 +184,8 @@ pfu_top_BLOCKS      := pfu_lane pfu_center
 define route_rules
 $(1)_ROUTING := $(FLOW)/$(1)/settings.tcl $(FLOW)/$(1)/routing.tcl $(FLOW)/lib/corners.tcl $(COMMON)
 $(1)_DROUTE  := $(or $(wildcard $(FLOW)/$(1)/droute.tcl),$(FLOW)/lib/droute.tcl)
+$(1)_GRT     := $(or $(wildcard $(FLOW)/$(1)/route.tcl),$(FLOW)/lib/route.tcl)
+$(1)_VTSWAP  := $(or $(wildcard $(FLOW)/$(1)/vtswap.tcl),$(FLOW)/lib/vtswap.tcl)
 
 .PHONY: $(1)-grt $(1)-route $(1)-vtswap $(1)-final $(1)-gds
 $(1)-grt:    $(BUILD)/$(1)/grt.odb
@@ -193,9 +195,9 @@ $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds:   $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/cts.odb $(SDC_DIR)/$(1)_func.sdc $$($(1)_ROUTING) $(FLOW)/lib/route.tcl
+	@$(STAMP) $$@ $(BUILD)/$(1)/cts.odb $(SDC_DIR)/$(1)_func.sdc $$($(1)_ROUTING) $$($(1)_GRT)
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.stamp
-	$$(call run_openroad,$(1),grt,$(FLOW)/lib/route.tcl)
+	$$(call run_openroad,$(1),grt,$$($(1)_GRT))
 
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/grt.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/grt.odb $$($(1)_ROUTING) $$($(1)_DROUTE)
@@ -205,10 +207,10 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 # Late paths take SLVT cells on the routed database
 $(BUILD)/$(1)/vtswap.stamp: $(BUILD)/$(1)/route.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb $(SDC_DIR)/$(1)_func.sdc $$($(1)_ROUTING) $(FLOW)/lib/extract.tcl \
-	  $(FLOW)/lib/vtswap.tcl
+	  $$($(1)_VTSWAP)
 $(BUILD)/$(1)/vtswap.odb: $(BUILD)/$(1)/vtswap.stamp
 	$$(call run_openroad,$(1),extract,$(FLOW)/lib/extract.tcl)
-	$$(call run_openroad,$(1),vtswap,$(FLOW)/lib/vtswap.tcl)
+	$$(call run_openroad,$(1),vtswap,$$($(1)_VTSWAP))
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/vtswap.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/vtswap.odb $(SDC_DIR)/$(1)_func.sdc $$($(1)_ROUTING) $(FLOW)/lib/final.tcl

@@ -51,6 +51,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The partitions' timing views give their inputs no transition limit, and
+# long top wires reached lane pins at up to 1.33 ns (top-route-14). The kit's
+# own 320 ps limit holds at every pin of the design.
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port delays
 # ----------------------------------------------------------------------------

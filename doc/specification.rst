@@ -425,7 +425,15 @@ histogram memory and clock gate through its own chain of repeaters, one every
 60 um along the channel centerlines. Extra delay stages, spread evenly along
 the chain with its repeaters, set each chain's delay, so that its arrival plus
 the latency behind its pin equals the latest of them. That latency is a partition's insertion delay from its slow
-timing view, the tree of a piece or gate, and nothing for a memory.
+timing view, the tree of a piece or gate, and nothing for a memory. The
+center is balanced 50 ps later than the rest at SS. Its list copies sit on a
+shallow branch of its own tree, so without the offset its list outputs reach
+the lanes' list flops about 95 ps before those flops' clock at FF, and the
+hold of those paths rests on the lanes' derated trees.
+
+The partitions' timing views give their input pins no transition limit, so
+the top's constraints set the kit's 320 ps limit on every pin of the design.
+A top wire into a partition pin is buffered to that limit like any other.
 
 The only crossings between the clocks are the register handshake, its address,
 data and read data (held stable while the handshake level is up), and the two

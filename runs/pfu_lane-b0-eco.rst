@@ -116,7 +116,12 @@ under the clock rule's double spacing, and cleared it in the 25th by
 ripping up a tile, which moved 13 kept nets. The top's B0 on the A0
 database of top-route-14 has not been run.
 
-Changing ``flow/lib/eco.tcl`` changes the lane's ECO stamp, so the next
-``make b0`` runs the lane's ECO again. Its result should be the same, since
-the list of held nets is empty there, but lane-b0-signoff-5 judged the
-database built before the change.
+Changing ``flow/lib/eco.tcl`` changed the lane's ECO stamp, so the lane's
+ECO was run again. lane-b0-eco-7 is ``make b0-pfu_lane-views
+b0-pfu_lane-gds`` with the ECO file of commit ``deae52e``, on the same A0
+lane. It gave the same figures as lane-b0-eco-6 (72 spares, 304 nets
+rerouted, 170 of them released around spares in use, no router violation,
+setup +43.1 ps at SS, hold +4.8 ps at FF in the flow). Its whole sign-off
+lane-b0-signoff-6 gave ``SIGNOFF PASS`` (30 checks passed, 4 not
+applicable), and its figures equal those in runs/signoff.csv within the
+2% of the ``record`` check (setup +43.1 ps, hold +4.1 ps).

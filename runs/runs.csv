@@ -129,3 +129,5 @@ lane-b0-signoff-5,pfu_lane,signoff whole of pfu_lane_b0 (PASS; database of lane-
 top-b0-trial-2,pfu_top,B0 ECO on top-route-11 (list nets held through detailed routing; 19 spares; 130 nets rerouted; signoff --only routing drc lvs frozen equiv: equiv frozen pass; routing drc lvs fail on A0's markers),421.20x210.60,,,,0,1063,,,pfu_lane-b0-eco.rst
 own-checks-5,all,make signoff-scripts on top-route-14 (8 of 10 pass; flat timing fails in both modes; ir-split rerun once top-signoff-6 had written its report),,,,,,,,,pfu_top-route-13.rst
 top-signoff-6,pfu_top,signoff whole (OPEN: slack setup -24.0 and hold -6.6 and -0.5; record; 28 checks pass incl. routing drc lvs levels; database of top-route-14),421.20x210.60,-24.0,,-6.6,0,0,3666.1,16.9,pfu_top-route-13.rst
+lane-b0-eco-7,pfu_lane,B0 metal-only ECO (make b0-pfu_lane-views b0-pfu_lane-gds with the ECO file of deae52e; 72 spares; 304 nets rerouted),133.596x87.48,43.1,0,4.8,0,0,,54.0,pfu_lane-b0-eco.rst
+lane-b0-signoff-6,pfu_lane,signoff whole of pfu_lane_b0 (PASS; record passes; database of lane-b0-eco-7),133.596x87.48,43.1,,4.1,0,0,,54.0,pfu_lane-b0-eco.rst

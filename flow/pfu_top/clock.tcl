@@ -499,6 +499,22 @@ proc build_delay_line {stages} {
 # early chains over a few rounds.
 set extras [lrepeat [llength $destinations] 0]
 set stage_delay 27.0
+
+# The center's list copies sit on a shallow branch of its tree, so its list
+# outputs reached the list flops of lane 1 95 ps before those flops' clock at
+# FF. Flat timing, which derates the lanes' own trees, read -16.5 ps of hold
+# there, against -0.5 ps on the timing views (top-route-14). The center is
+# balanced 50 ps later than the other destinations, two delay stages at SS.
+# Its outputs had at least 103 ps of setup and its inputs 60 ps of hold.
+set balance_offsets {u_center 50.0}
+proc balance_offset {destination} {
+  global balance_offsets
+  set name [[[lindex $destination 0] getInst] getName]
+  if {[dict exists $balance_offsets $name]} {
+    return [dict get $balance_offsets $name]
+  }
+  return 0.0
+}
 set late_net $root_net
 set line_stages 0
 
@@ -546,7 +562,7 @@ for {set round 1} {$round <= 5} {incr round} {
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       utl::error FLW 28 "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($arrival)"
     }
-    lappend totals [expr {$arrival + $latency}]
+    lappend totals [expr {$arrival + $latency - [balance_offset $destination]}]
   }
   set target [tcl::mathfunc::max {*}$totals]
   set spread [expr {$target - [tcl::mathfunc::min {*}$totals]}]
