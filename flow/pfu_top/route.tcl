@@ -34,6 +34,14 @@ set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
 
 set cells_before [llength [[block] getInsts]]
 
+# One TIEHI drove the 128 write-mask pins of both histogram memories, 649 fF
+# at 384 ps of slew, over the kit's limit that the constraints now hold at
+# memory pins too (top-route-15 at global route). Each pin gets its own tie.
+# After the global route the command stopped in the legalizer (signal 8), so
+# it runs ahead of it.
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -59,11 +67,6 @@ estimate_parasitics -global_routing
 # scan_out[22] +5.9 ps against -24.0, scan_in[0] hold at SS +17.7 against
 # -6.6). The constraints are read once the clock nets have their routes.
 read_sdc_strict [sdc_file]
-
-# One TIEHI drove the 128 write-mask pins of both histogram memories, 649 fF
-# at 384 ps of slew, over the kit's limit that the constraints now hold at
-# memory pins too (top-route-15 at global route). Each pin gets its own tie.
-repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
