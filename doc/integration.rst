@@ -144,17 +144,16 @@ the SoC must feed every strap from above.
 The Telluride-PFU Specification, section 7.2, limits the static drop to 3% of
 the supply on each rail, measured from the M7 straps to the cells, and divides
 it between the levels because their drops add. The budget is listed below,
-with the drop at the typical supply of 0.70 V. The measured figures come from
-the runs named with them, which were made on the outline and grid of the pass
-before RTL freeze.
+with the drop at the typical supply of 0.70 V and the measured figures of the
+runs named with them.
 
 ================  =====  ======  ===================================  ===============
 Part              Share  Drop    Measured                             Run
 ================  =====  ======  ===================================  ===============
-``pfu_lane``      1%     7 mV    ``VDD`` 0.28%, ``VSS`` 0.61%         lane-signoff-6
-``pfu_center``    1%     7 mV    ``VDD`` 0.38%, ``VSS`` 0.34%         center-signoff-5
-``pfu_top``       2%     14 mV   ``VSS`` 2.32%, over its share        top-signoff-2
-unit in all       3%     21 mV   every instance within 3%             own-checks-2
+``pfu_lane``      1%     7 mV    ``VDD`` 0.36%, ``VSS`` 0.43%         lane-signoff-12
+``pfu_center``    1%     7 mV    ``VDD`` 0.51%, ``VSS`` 0.54%         center-signoff-13
+``pfu_top``       2%     14 mV   ``VDD`` 0.88%, ``VSS`` 0.65%         top-signoff-7
+unit in all       3%     21 mV   at most 0.99% (``u_center``, VSS)    own-checks-6
 SoC above M7      0%     0 mV
 ================  =====  ======  ===================================  ===============
 
@@ -163,8 +162,8 @@ is left to the SoC. The drop of the SoC's own grid down to the M7 straps comes
 on top of the unit's 3% and must be carried in the SoC's budget.
 
 The drop assumes 4 mW for each ``fakeram7_64x256`` and 3 mW for each other
-memory, 56 mW for the 16 memories. The whole unit took 159.7 mW in the
-sustained workload (run top-signoff-2). Both figures rest on the memories'
+memory, 56 mW for the 16 memories. The whole unit took 159.6 mW in the
+sustained workload (run top-signoff-7). Both figures rest on the memories'
 typical-only views and are estimates.
 
 
@@ -196,6 +195,11 @@ Each is written in an OpenROAD session of its own, because with several
 corners loaded the fast model took the slow clock-to-output. The models are
 written in the ``func`` mode, with no driver on the ports, and do not cover
 scan shift, which is timed from the netlist, the SPEF and the ``shift`` SDC.
+
+The models give the input pins no transition limit, and an arc's delay does
+not follow the input's transition. The SDC of the top therefore sets the
+kit's 320 ps limit on every pin of the design, and an SoC that uses the
+unit's model must hold the unit's input pins to the same limit itself.
 
 The memories have a typical view only, which is used at every corner with a
 derate of 10% instead of 5%. Every arc through a memory, and every figure
@@ -253,21 +257,26 @@ flow without that file must replace each ``[at_mean_arrival CLOCK]`` with
 ``-clock CLOCK`` and a reference pin of its own choice, or with ``-clock CLOCK``
 alone, in which case the delays count from the clock pin.
 
+The reference pin is chosen once, when the SDC is read, from the clock
+arrivals known at that moment. The SDC must therefore be read after the
+parasitics. Read before them, the unit's flow took a register whose routed
+clock came 30 ps after the mean, and saw every port path up to 30 ps better
+than sign-off did.
+
 
 7  Scan and test
 ================
 
 Every flop of the unit is a scan flop on a chain, except the spare flops. The
 unit has 48 chains, 8 at each level, on the ports listed below. The longest
-chains come from the runs named with them, on the outline of the pass before
-RTL freeze.
+chains come from the runs named with them.
 
 ==========================  ================  ==============================  ==========================
 ``scan_in``, ``scan_out``   Level             Clock                           Longest chain (run)
 ==========================  ================  ==============================  ==========================
-7:0                         top's own flops   ``clk``, chain 7 ``reg_clk``    573 flops (top-route-4)
-15:8                        ``u_center``      ``clk``                         785 flops (center-route-6)
-23:16, 31:24, 39:32, 47:40  ``u_lane0`` to    ``clk``                         506 flops (lane-route-7)
+7:0                         top's own flops   ``clk``, chain 7 ``reg_clk``    574 flops (top-route-16)
+15:8                        ``u_center``      ``clk``                         785 flops (center-route-13)
+23:16, 31:24, 39:32, 47:40  ``u_lane0`` to    ``clk``                         506 flops (lane-route-12)
                             ``u_lane3``
 ==========================  ================  ==============================  ==========================
 
@@ -366,29 +375,18 @@ in this kit, so their cells in the GDS are empty.
 10  Known limits and open items
 ===============================
 
-The design is not signed off, and no level has yet passed the sign-off
-command whole.
-The open items are listed below with their figures and the runs that gave
-them. These runs were made on the outline of 403.92 x 201.96 um before RTL
-freeze, and the top on the partitions of an earlier pass. No routed top on the
-outline of section 2.1 has been measured yet, and no B0 database has been
-signed off.
+The design is not signed off. The partitions pass the sign-off command
+whole, and the top is open on one item. The open items are listed below with
+their figures and the runs that gave them.
 
 =============================  ==============================================  ========================
 Item                           Figure                                          Run
 =============================  ==============================================  ========================
-Setup at SS, top               -80.5 ps, 583 endpoints                         top-signoff-2
-Hold at FF, top                -46.0 ps, 640 endpoints                         top-signoff-2
-Flat timing across the levels  setup -80.5 ps, hold -83.3 ps at SS and         own-checks-2
-                               -80.1 ps at FF
-Static IR drop, top            ``VSS`` 2.32% against its 2%                    top-signoff-2
-Slew, lane                     19 scan-enable pins at 332.5 ps (limit 320)     lane-signoff-6
-Slew, center                   145 data pins, up to 1.034 ns                   center-signoff-5
-Ports and slew, top            ``scan_en`` without a buffer, two test ports    top-signoff-2
-                               without a port buffer
-RTL match, top                 the routed top predates the present top RTL     top-signoff-2
-Utilization                    lane 59.2% against 54%, center 55.4% against    lane-route-7,
-                               52%                                             center-route-6
+Slew, top                      ``place6112/A`` at 347 ps at SS (limit 320),    top-signoff-7
+                               at the end of a 92 um wire in the west column
+Flat timing across the levels  setup -17.2 ps at SS on 5 scan inputs of the    own-checks-6
+                               lanes in ``func``, hold -5.3 ps at FF on 2
+                               port inputs in both modes
 =============================  ==============================================  ========================
 
 The limits below hold for the hand-off as built.

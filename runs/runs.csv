@@ -131,3 +131,10 @@ own-checks-5,all,make signoff-scripts on top-route-14 (8 of 10 pass; flat timing
 top-signoff-6,pfu_top,signoff whole (OPEN: slack setup -24.0 and hold -6.6 and -0.5; record; 28 checks pass incl. routing drc lvs levels; database of top-route-14),421.20x210.60,-24.0,,-6.6,0,0,3666.1,16.9,pfu_top-route-13.rst
 lane-b0-eco-7,pfu_lane,B0 metal-only ECO (make b0-pfu_lane-views b0-pfu_lane-gds with the ECO file of deae52e; 72 spares; 304 nets rerouted),133.596x87.48,43.1,0,4.8,0,0,,54.0,pfu_lane-b0-eco.rst
 lane-b0-signoff-6,pfu_lane,signoff whole of pfu_lane_b0 (PASS; record passes; database of lane-b0-eco-7),133.596x87.48,43.1,,4.1,0,0,,54.0,pfu_lane-b0-eco.rst
+top-route-15,pfu_top,gds (make pfu_top-gds from floorplan on f0f586f in a scratch checkout; constraints read after parasitics; 320 ps limit on every pin; center 50 ps later; grt wns 20.3 hold 6.0),421.20x210.60,6.2,,-3.2,0,0,,17.1,pfu_top-route-15.rst
+t15,pfu_top,signoff --only slack electrical on top-route-15 (setup +5.3; hold -3.2 at FF on 6 merge endpoints; 66 pins over 320 ps),421.20x210.60,5.3,,-3.2,,,,,pfu_top-route-15.rst
+top-route-16,pfu_top,gds (make pfu_top-gds from grt on 1837631 in a scratch checkout; one TIEHI a memory mask pin; grt wns 20.3 hold 6.1; 1927 hold buffers; 0 router violations),421.20x210.60,10.2,,2.9,0,0,,17.1,pfu_top-route-15.rst
+top-route-17,pfu_top,grt stopped (35% slew margin and 30 ps extra hold in a scratch checkout; setup -7.5 after repair; error at the start of hold repair),421.20x210.60,-7.5,,,,,,,pfu_top-route-15.rst
+t16,pfu_top,signoff --only slack electrical on top-route-16 (slack passes; 1 pin over 320 ps),421.20x210.60,10.0,,2.9,,,,,pfu_top-route-15.rst
+top-signoff-7,pfu_top,signoff whole (OPEN: electrical 1 slew pin at 347 ps and record; 28 checks pass incl. slack routing drc lvs ir levels; database of top-route-16),421.20x210.60,10.0,,2.9,0,0,3723.3,17.1,pfu_top-route-15.rst
+own-checks-6,all,make signoff-scripts on top-route-16 (8 of 10 pass; flat timing func setup -17.2 hold -5.3; shift hold -5.3),,,,,,,,,pfu_top-route-15.rst

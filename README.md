@@ -6,42 +6,42 @@ The unit is three hardened levels: the top `pfu_top` (stream ingress, registers,
 
 <img src="runs/pfu_top-final.png" width="560" alt="pfu_top routed: four lanes around the tall center, histogram memories at the east edge, M7 straps over the die">
 
-*The unit routed: `pfu_top` with its four lanes and the center in place (421.20 x 210.60 um), run top-route-14 of runs/runs.csv.*
+*The unit routed: `pfu_top` with its four lanes and the center in place (421.20 x 210.60 um), run top-route-16 of runs/runs.csv.*
 
 ## Status
 
-The RTL is frozen. The partitions were rebuilt by `make` from an empty build folder on commit `51c3f07`, on the outline for RTL freeze (specification, section 6.1: lane 133.596 x 87.48 um, center 83.700 x 186.84 um, die 421.20 x 210.60 um). The top's figures come from top-route-14, built from the flow files of commit `0b430f1`. The design is **not signed off**.
+The RTL is frozen. The partitions were rebuilt by `make` from an empty build folder on commit `51c3f07`, on the outline for RTL freeze (specification, section 6.1: lane 133.596 x 87.48 um, center 83.700 x 186.84 um, die 421.20 x 210.60 um). The top's figures come from top-route-16, built from the flow files of commit `1837631`. The design is **not signed off**.
 
 - `pfu_lane` has **SIGNOFF PASS** (lane-signoff-12 on lane-route-12).
 - `pfu_center` has **SIGNOFF PASS** (center-signoff-13 on center-route-13).
-- `pfu_top` (top-route-14, whole run top-signoff-6) is **OPEN** on `slack` and `record`, and passes the 28 other checks, among them routing, DRC, LVS, IR, levels and the outline goals. It misses setup by 24.0 ps at SS on three scan outputs of lane 0, and hold by 6.6 ps at SS on one scan input and by 0.5 ps at FF on one list input of `u_lane1` (runs/pfu_top-route-13.rst, section 5).
-- B0: `pfu_lane_b0` has **SIGNOFF PASS** (lane-b0-signoff-5 on lane-b0-eco-6, built by `make` on commit `923453c`, before the change to `flow/lib/eco.tcl` that holds the top's list nets). The top's B0 ECO routes clean on the older top database top-route-11 and passes `equiv` and `frozen` there (top-b0-trial-2); it has not been run on top-route-14 (runs/pfu_lane-b0-eco.rst).
-- Own checks (own-checks-5): reset, floorplan and scan at every level, scan shift through every chain, and the IR split pass. Flat timing fails in both modes.
+- `pfu_top` (top-route-16, whole run top-signoff-7) is **OPEN** on `electrical` and `record`, and passes the 28 other checks, among them slack in both modes at every corner, routing, DRC, LVS, IR, levels and the outline goals. One pin is over the 320 ps slew limit, `place6112/A` at 347 ps at SS, at the end of a 92 um wire in the west column (runs/pfu_top-route-15.rst, sections 4 and 5). `record` follows, because a run with an open check writes no figures.
+- B0: `pfu_lane_b0` has **SIGNOFF PASS** (lane-b0-signoff-6 on lane-b0-eco-7, runs/pfu_lane-b0-eco.rst). The top's B0 has not been signed off on top-route-16.
+- Own checks (own-checks-6): reset, floorplan and scan at every level, scan shift through every chain, and the IR split pass. Flat timing fails in both modes, by 17.2 ps of setup and 5.3 ps of hold.
 - The hand-off folder (`make handoff`) and release 1.0 have not been built on these databases.
 
 Figures come from the runs named in the table, whose sign-off runs use parasitics extracted from the routed layout, 5% OCV and both modes (func and shift) at SS, TT and FF. Figures that depend on the memories rest on their typical-only views and are estimates.
 
 | Target | Required | Lane | Center | Top | Run |
 |---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | PASS | PASS | OPEN (slack, record) | lane-signoff-12, center-signoff-13, top-signoff-6 |
-| Setup at SS, func | >= 0 at 1.111 ns | +43.5 ps | +6.6 ps | -24.0 ps (3 scan outputs) | same |
-| Hold at FF and SS | >= 0 | +3.7 ps | +5.2 ps | -0.5 ps at FF (1 endpoint), -6.6 ps at SS (1 endpoint) | same |
-| Clock pins | slew <= 60 ps at TT, port registers within 5% of the period | pass | 57.5 ps, 48.4 ps | pass | same |
-| Slew, capacitance, port buffers | library limits, a buffer at every port | pass | pass | pass | same |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS | OPEN (electrical, record) | lane-signoff-12, center-signoff-13, top-signoff-7 |
+| Setup at SS, func | >= 0 at 1.111 ns | +43.5 ps | +6.6 ps | +10.0 ps | same |
+| Hold at FF and SS | >= 0 | +3.7 ps | +5.2 ps | +2.9 ps at FF, +13.5 ps at SS | same |
+| Clock pins | slew <= 60 ps at TT, port registers within 5% of the period | pass | 57.5 ps, 48.4 ps | 37.0 ps, 28.6 ps | same |
+| Slew, capacitance, port buffers | library limits (320 ps on every pin at the top), a buffer at every port | pass | pass | 1 pin at 347 ps (miss) | same |
 | Router violations, DRC, LVS | 0, kit deck, no class beyond a stock block's | 0, pass, pass | 0, pass, pass | 0, pass, pass | same |
-| Static IR drop | 1% per partition, 2% top, 3% in all | pass | pass | 0.88% top, at most 0.99% in all | same, `scripts/ir_split.py` (own-checks-5) |
-| Power (workload) | reported | 22.2 mW (estimate) | 40.4 mW (estimate) | 159.5 mW for the unit (estimate) | same |
+| Static IR drop | 1% per partition, 2% top, 3% in all | 0.43% | 0.54% | 0.88%, at most 0.99% in all | same, `scripts/ir_split.py` (own-checks-6) |
+| Power (workload) | reported | 22.2 mW (estimate) | 40.4 mW (estimate) | 159.6 mW for the unit (estimate) | same |
 | Throughput | >= 0.99 pixels per cycle, at most 8 cycles a frame boundary | 0.9985 at the label port, 7 cycles | | | bench run `test=workload` |
 | SLVT share | <= 28% of cells | 0% | 0% | 0.1% | `cell_summary` of the final stage |
-| Utilization, routed | lanes 54%, center 52% (+/- 2) | 54.0% | 52.5% | | `scripts/check_floorplan.tcl` on final.odb (own-checks-5) |
-| Outline | 2:1 die, 88,260 to 89,150 um2 | 133.596 x 87.48 um | 83.700 x 186.84 um | 421.20 x 210.60 um, goals pass | top-signoff-6 |
-| Spare cells | 3% of cell area, a spare within 25 um of every flop | 3.08%, 17.4 um | 3.53%, 15.7 um | 4.27%, 16.4 um | `scripts/check_floorplan.tcl` (own-checks-5) |
+| Utilization, routed | lanes 54%, center 52% (+/- 2) | 54.0% | 52.5% | | `scripts/check_floorplan.tcl` on final.odb (own-checks-6) |
+| Outline | 2:1 die, 88,260 to 89,150 um2 | 133.596 x 87.48 um | 83.700 x 186.84 um | 421.20 x 210.60 um, goals pass | top-signoff-7 |
+| Spare cells | 3% of cell area, a spare within 25 um of every flop | 3.08%, 17.4 um | 3.53%, 15.7 um | 4.21%, 16.1 um | `scripts/check_floorplan.tcl` (own-checks-6) |
 | Routing layers | partitions M1 to M6, top to M7 with a third of M7 kept free | M6, pass | M6, pass | M7, 33.4% of M7 tracks kept | signoff, `scripts/check_floorplan.tcl` |
 | Mutants, coverage | 85% of 30 and 70% of 20 in control, 90% of lines and branches | pass | pass | pass | signoff mutants and coverage |
-| Scan | every flop on a chain, at most 1,000 a chain, shift through every chain | 8 chains, longest 506, shift pass | 8 chains, longest 785, shift pass | 8 chains, longest 574, shift pass | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` (own-checks-5) |
-| Flat timing | setup and hold >= 0 across the hierarchy | | | setup -57.4 ps at SS, hold -16.5 ps at FF (miss) | `scripts/flat_timing.sh` (own-checks-5) |
+| Scan | every flop on a chain, at most 1,000 a chain, shift through every chain | 8 chains, longest 506, shift pass | 8 chains, longest 785, shift pass | 8 chains, longest 574, shift pass | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` (own-checks-6) |
+| Flat timing | setup and hold >= 0 across the hierarchy | | | setup -17.2 ps at SS, hold -5.3 ps at FF (miss) | `scripts/flat_timing.sh` (own-checks-6) |
 
-Open, each in `signoff/pending` with its figure: the top's setup and hold misses and its flat timing in both modes. The worst flat paths are a scan input whose top wire reaches lane 0 at a slew of several hundred ps, which the lane's timing view does not show, and the list inputs of `u_lane1`, whose nets are held straight and get no hold buffer. The top's B0 on the new top database, the hand-off folder and the release wait for them. Flat timing joins the two halves of every net that crosses a partition pin only since commit `1bf59b1`; before it, 4,135 drivers were timed without parasitics.
+Open, each in `signoff/pending` with its figure: the top's one slew pin and flat timing in both modes. Flat timing derates the partitions' internal paths, which their timing views fold into fixed arcs, and it counts the port budgets from a flop inside the center, since the mean clock arrival then covers every partition flop (runs/pfu_top-route-15.rst, section 6). The top's port paths closed once the flow read its constraints after the parasitics, as sign-off does: the port budgets count from the register nearest the mean clock arrival, chosen when the constraints are read, and the flow had chosen one 30 ps late (runs/pfu_top-route-15.rst, section 1). The partitions' timing views give their inputs no transition limit, so the top's constraints now hold every pin to the kit's 320 ps, which top-route-14 had broken on 530 partition pins by up to 1.33 ns.
 
 Known weaknesses of the verification are listed in `doc/verification.rst`, section 3: mutants of the default draws that no test at the ports can kill (top 2, 18, 28, 101, 107 and 108; lane 103 and 104), each with the argument for it. A register read open across `rst_n` can return the value from before the reset when the `clk` side had already answered; the interface document states it so.
 
