@@ -376,7 +376,8 @@ in this kit, so their cells in the GDS are empty.
 ===============================
 
 The design is not signed off. The partitions pass the sign-off command
-whole, and the top is open on one item. The open items are listed below with
+whole in both revisions (B0's center is A0's), and the top is open on slew
+in both. The open items are listed below with
 their figures and the runs that gave them.
 
 =============================  ==============================================  ========================
@@ -387,6 +388,8 @@ Slew, top                      ``place6112/A`` at 347 ps at SS (limit 320),    t
 Flat timing across the levels  setup -17.2 ps at SS on 5 scan inputs of the    own-checks-6
                                lanes in ``func``, hold -5.3 ps at FF on 2
                                port inputs in both modes
+Slew, top B0                   8 pins over 320 ps, worst 748 ps, on wires of   top-b0-signoff-1
+                               the ECO that drive spares without a repeater
 =============================  ==============================================  ========================
 
 The limits below hold for the hand-off as built.

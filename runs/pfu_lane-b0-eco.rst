@@ -125,3 +125,57 @@ setup +43.1 ps at SS, hold +4.8 ps at FF in the flow). Its whole sign-off
 lane-b0-signoff-6 gave ``SIGNOFF PASS`` (30 checks passed, 4 not
 applicable), and its figures equal those in runs/signoff.csv within the
 2% of the ``record`` check (setup +43.1 ps, hold +4.1 ps).
+
+B0 on top-route-16
+------------------
+
+top-b0-eco-3 is ``make b0`` on commit ``fd099b7``, on A0's top of
+top-route-16 and the B0 lane of lane-b0-eco-7. It used 19 spares, among them
+the scan flop for ``LIST_FULL`` (``spare_31_638``, 63rd in chain 3, which
+becomes 575 flops long, on the leaf ``clknet_4_8_0_clk_region_vcE_3``),
+rerouted 130 nets (73 of them around spares in use), held 2,816 list nets as
+special wiring through detailed routing, and ended with no router violation
+after 73 minutes::
+
+   [INFO FLW-0042] 3 registers renamed, 1 endpoints changed, 1 added, 0 lost
+   [INFO FLW-0041] 130 nets routed (73 of them crossing spares in use), 28348 nets held
+
+The flow read 298.5 ps of setup at SS and 46.5 ps of hold at FF at
+``response_data[7]_reg/D``, and 222.1 and 73.6 ps at the new flop. The
+spare-cell maps of this run are ``runs/pfu_top-spares-a0.csv`` and
+``runs/pfu_top-spares-b0.csv`` (1,190 spares, 19 used in B0); the lane's
+maps of lane-b0-eco-7 equal those committed before.
+
+Its whole run top-b0-signoff-1 (``signoff run signoff/pfu_top_b0.toml``)
+ended ``SIGNOFF FAIL``, 26 checks passed. ``slack`` passed in both modes
+(setup +15.3 ps at SS, hold +2.7 ps at FF), ``frozen`` found 0 changes to
+base layers, placement, pins, outline and tree but the new flop, ``equiv``
+proved 4,092 of 4,092 registers, and ``bench``, routing, DRC and LVS
+passed. ``power``, ``ir`` and ``levels`` could not run, because the B0
+configuration named the partitions' runs by folders that the whole runs do
+not use::
+
+   error run: macro.report: there is no file build/signoff/pfu_center/report.json
+
+The paths now name ``pfu_center-full`` and ``pfu_lane_b0-full``, and
+top-b0-signoff-2 ran those three checks again (see below). ``electrical``
+stays open::
+
+   fail slew/func/SS: 8 pins over; worst spare_30_611/A 0.7478 ns (at most 0.32), list_count[4]_reg/SI 0.5802 ns (at most 0.32)
+
+The patch taps A0 nets where they run, such as the ``list_count`` flops in
+the west vertical channel, and puts its gates on spares between them and
+``u_regs``, so new wires run up to 130 um from x1 drivers, such as
+``list_count[0]_reg/QN`` to ``spare_30_611``, with no repeater. The ECO
+checks no slew. A fix is a pair of spare inverters as a repeater on each new
+wire over the limit, or spares chosen near the sources; the ECO script has
+neither yet. A0's one pin (``place6112/A``) stays as it is.
+
+top-b0-signoff-2 (``--only power,ir,levels``, corrected paths) passed all
+three: IR drop 0.88% on ``VDD`` and 0.65% on ``VSS``, as in A0, power
+159.7 mW (estimate), and ``levels`` on center-signoff-13 and
+lane-b0-signoff-6. A whole run with the corrected configuration was not
+made.
+
+``make handoff`` built both revisions' folders from these databases, 33
+files each, whose manifests check (run handoff-1).

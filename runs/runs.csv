@@ -138,3 +138,7 @@ top-route-17,pfu_top,grt stopped (35% slew margin and 30 ps extra hold in a scra
 t16,pfu_top,signoff --only slack electrical on top-route-16 (slack passes; 1 pin over 320 ps),421.20x210.60,10.0,,2.9,,,,,pfu_top-route-15.rst
 top-signoff-7,pfu_top,signoff whole (OPEN: electrical 1 slew pin at 347 ps and record; 28 checks pass incl. slack routing drc lvs ir levels; database of top-route-16),421.20x210.60,10.0,,2.9,0,0,3723.3,17.1,pfu_top-route-15.rst
 own-checks-6,all,make signoff-scripts on top-route-16 (8 of 10 pass; flat timing func setup -17.2 hold -5.3; shift hold -5.3),,,,,,,,,pfu_top-route-15.rst
+top-b0-eco-3,pfu_top,B0 metal-only ECO (make b0 on fd099b7 on top-route-16; 19 spares; 130 nets rerouted; 0 router violations),421.20x210.60,820.3,,2.7,0,0,,17.1,pfu_lane-b0-eco.rst
+top-b0-signoff-1,pfu_top,signoff whole of pfu_top_b0 (FAIL: power ir levels could not read the center's run (configuration path); open: electrical 8 slew pins worst 748 ps and record; 26 pass incl. slack frozen equiv routing drc lvs),421.20x210.60,15.3,,2.7,0,0,3723.3,17.1,pfu_lane-b0-eco.rst
+handoff-1,all,make handoff (A0 and B0; 33 files each with manifest.sha256; databases of top-route-16 and top-b0-eco-3),,,,,,,,,pfu_lane-b0-eco.rst
+top-b0-signoff-2,pfu_top,signoff --only power ir levels of pfu_top_b0 with the corrected run paths (all pass; IR 0.88% VDD),421.20x210.60,,,,,,,,pfu_lane-b0-eco.rst

@@ -67,14 +67,14 @@ name   = "pfu_center"
 lef    = "$views/pfu_center/pfu_center.lef"
 gds    = "build/pfu_center/final.gds"
 lib    = { slow = "$views/pfu_center/pfu_center_slow.lib", typical = "$views/pfu_center/pfu_center_typ.lib", fast = "$views/pfu_center/pfu_center_fast.lib" }
-report = "build/signoff/pfu_center/report.json"
+report = "build/signoff/pfu_center-full/report.json"
 
 [[macro]]
 name   = "pfu_lane"
 lef    = "$views/pfu_lane/pfu_lane.lef"
 gds    = "build/b0/pfu_lane/final.gds"
 lib    = { slow = "$views/pfu_lane/pfu_lane_slow.lib", typical = "$views/pfu_lane/pfu_lane_typ.lib", fast = "$views/pfu_lane/pfu_lane_fast.lib" }
-report = "build/signoff/pfu_lane_b0/report.json"
+report = "build/signoff/pfu_lane_b0-full/report.json"
 
 # ----------------------------------------------------------------------------
 # Crossings
