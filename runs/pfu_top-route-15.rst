@@ -160,7 +160,7 @@ cause was not found::
    Error: route.tcl, 111 invalid command name "ne"
 
 It was not run again and its changes were not kept, because B0 had to start
-from A0's final database within the session.
+from A0's final database.
 
 5. Sign-off of top-route-16
 ---------------------------
