@@ -313,12 +313,13 @@ scan-shift-bad: $(BUILD)/$(LEVEL)/place.odb
 	  grep -h "^FAIL" $(BUILD)/scan/$(LEVEL)/shift_bad.log; echo "scan-shift-bad: failed as it must"; \
 	fi
 
+FORCE:
+include handoff.mk
+include eco.mk
+
 # ----------------------------------------------------------------------------
 # Whole sign-off and the project's own checks
 # ----------------------------------------------------------------------------
 
+# After B0's rules, whose folders its items name
 include signoff.mk
-
-FORCE:
-include handoff.mk
-include eco.mk

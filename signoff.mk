@@ -6,7 +6,7 @@ BUILD        ?= build
 SIGNOFF      ?= signoff
 OPENROAD     ?= openroad
 PYTHON       ?= python3
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 SIGNOFF_RUNS := $(BUILD)/signoff
 VERDICT_DIR  := $(SIGNOFF_RUNS)/verdicts
 VERDICTS     := $(VERDICT_DIR)/verdicts.txt
@@ -75,14 +75,99 @@ define verdict_table
 	  else echo "$$failed OF $$total ITEMS NOT PASSED"; exit 1; fi
 endef
 
-# Partitions go first, because the top's check of levels reads their runs
-signoff: pfu_lane-gds pfu_center-gds pfu_top-gds pfu_lane-views pfu_center-views
-	@rm -rf $(VERDICT_DIR)
-	$(call run_level,pfu_lane)
-	$(call run_level,pfu_center)
-	$(call run_level,pfu_top)
-	$(own_checks)
-	$(verdict_table)
+# Every item of the whole sign-off has a rule of its own, so that 'make -j 3
+# signoff' runs items side by side while the levels they need are built. Each
+# item writes one verdict line, and the table reads the items named below.
+# $(call item_rule,ITEM,PREREQUISITES,COMMAND)
+define item_rule
+$(VERDICT_DIR)/$(1).verdict: $(2) FORCE
+	@mkdir -p $(VERDICT_DIR)
+	@echo "$(1) started"
+	@if $(3) > $(VERDICT_DIR)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$(1): $$$$(tail -n 1 $(VERDICT_DIR)/$(1).log)"; \
+	  echo "$(1) $$$$verdict $(VERDICT_DIR)/$(1).log" > $$@
+endef
+
+# $(call level_rule,ITEM,CONFIG,OUT,PREREQUISITES[,FLAGS]) runs the sign-off
+# command on one whole level into $(SIGNOFF_RUNS)/OUT and records the verdict
+# of its last line (PASS, OPEN, FAIL or ERROR)
+define level_rule
+$(VERDICT_DIR)/$(1).verdict: $(4) FORCE
+	@mkdir -p $(VERDICT_DIR)
+	@echo "$(1) started"
+	@$(SIGNOFF) run signoff/$(2).toml $(5) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(3) \
+	  > $(VERDICT_DIR)/$(1).log 2>&1; \
+	  verdict=$$$$(grep -E "^SIGNOFF [A-Z]+" $(VERDICT_DIR)/$(1).log | tail -n 1 | cut -d " " -f 2); \
+	  echo "$(1): SIGNOFF $$$${verdict:-ERROR}"; \
+	  echo "$(1) $$$${verdict:-ERROR} $(VERDICT_DIR)/$(1).log" > $$@
+endef
+
+# $(call table_rule,TARGET,ITEMS) prints the verdicts of the items. Anything
+# but PASS fails, because the design is signed off only when every level
+# passes whole and every own check passes.
+define table_rule
+$(1): $(foreach item,$(2),$(VERDICT_DIR)/$(item).verdict)
+	@cat $(foreach item,$(2),$(VERDICT_DIR)/$(item).verdict) > $(VERDICT_DIR)/$(1).txt
+	@echo
+	@{ echo "item verdict log"; cat $(VERDICT_DIR)/$(1).txt; } | column -t
+	@total=$$$$(wc -l < $(VERDICT_DIR)/$(1).txt); failed=$$$$(awk '$$$$2 != "PASS"' $(VERDICT_DIR)/$(1).txt | wc -l); \
+	  if [ $$$$failed -eq 0 ]; then echo "ALL $$$$total ITEMS PASS"; \
+	  else echo "$$$$failed OF $$$$total ITEMS NOT PASSED"; exit 1; fi
+endef
+
+A0_LEVEL_FILES = $(foreach level,pfu_lane pfu_center pfu_top,$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.odb)
+A0_RUNS        = $(foreach level,pfu_lane pfu_center pfu_top,$(VERDICT_DIR)/signoff-$(level).verdict)
+B0_RUNS        = $(VERDICT_DIR)/signoff-pfu_lane_b0.verdict $(VERDICT_DIR)/signoff-pfu_center.verdict \
+                 $(VERDICT_DIR)/signoff-pfu_top_b0.verdict
+
+# The top's check of levels reads the partitions' whole runs, so they go first.
+# B0's top reads B0's lane and A0's center.
+$(eval $(call level_rule,signoff-pfu_lane,pfu_lane,pfu_lane-full,pfu_lane-gds pfu_lane-views))
+$(eval $(call level_rule,signoff-pfu_center,pfu_center,pfu_center-full,pfu_center-gds pfu_center-views))
+$(eval $(call level_rule,signoff-pfu_top,pfu_top,pfu_top-full,pfu_top-gds $(VERDICT_DIR)/signoff-pfu_lane.verdict $(VERDICT_DIR)/signoff-pfu_center.verdict))
+$(eval $(call level_rule,signoff-pfu_lane_b0,pfu_lane_b0,pfu_lane_b0-full,b0-pfu_lane-gds b0-pfu_lane-views))
+$(eval $(call level_rule,signoff-pfu_top_b0,pfu_top_b0,pfu_top_b0-full,b0-pfu_top-gds $(VERDICT_DIR)/signoff-pfu_lane_b0.verdict $(VERDICT_DIR)/signoff-pfu_center.verdict))
+
+# Own checks of A0
+$(eval $(call item_rule,check-reset,,$(MAKE) --no-print-directory check-reset))
+$(foreach level,pfu_lane pfu_center pfu_top,$(eval $(call item_rule,floorplan-$(level),$(level)-gds,$(call floorplan_check,$(level)))))
+$(foreach level,pfu_lane pfu_center pfu_top,$(eval $(call item_rule,scan-shift-$(level),$(level)-gds,$(call shift_check,$(level)))))
+$(eval $(call item_rule,ir-split,$(A0_RUNS),$(PYTHON) scripts/ir_split.py $(IR_RUNS)))
+$(eval $(call item_rule,flat-timing-func,$(A0_RUNS),$(call flat_check,func)))
+$(eval $(call item_rule,flat-timing-shift,$(A0_RUNS) $(VERDICT_DIR)/flat-timing-func.verdict,$(call flat_check,shift)))
+
+# Own checks of B0: scan shift through B0's chains, and flat timing over B0's
+# whole runs, gathered under A0's folder names in a folder of links
+FLAT_B0_RUNS := $(BUILD)/flat-b0-runs
+FLAT_B0_OUT  := $(BUILD)/flat-b0
+b0_shift_check = BUILD_ROOT=$(B0) SCAN_DB=$(B0)/$(1)/final.odb scripts/scan_shift.sh $(1)
+b0_flat_check  = { rm -rf $(FLAT_B0_RUNS) && mkdir -p $(FLAT_B0_RUNS) \
+                   && ln -s ../signoff/pfu_lane_b0-full $(FLAT_B0_RUNS)/pfu_lane-full \
+                   && ln -s ../signoff/pfu_center-full $(FLAT_B0_RUNS)/pfu_center-full \
+                   && ln -s ../signoff/pfu_top_b0-full $(FLAT_B0_RUNS)/pfu_top-full \
+                   && FLAT_RUNS=$(FLAT_B0_RUNS) FLAT_OUT=$(FLAT_B0_OUT) scripts/flat_timing.sh func shift; }
+$(foreach level,pfu_lane pfu_top,$(eval $(call item_rule,scan-shift-$(level)_b0,b0-$(level)-gds,$(call b0_shift_check,$(level)))))
+$(eval $(call item_rule,flat-timing-b0,$(B0_RUNS),$(b0_flat_check)))
+
+# The release bars on every level and revision, after the whole runs
+$(foreach level,pfu_lane pfu_center pfu_top pfu_lane_b0 pfu_top_b0,\
+  $(eval $(call level_rule,release-$(level),$(level),$(level)-release,$(VERDICT_DIR)/signoff-$(level).verdict,--release)))
+
+SIGNOFF_ITEMS := signoff-pfu_lane signoff-pfu_center signoff-pfu_top \
+                 check-reset floorplan-pfu_lane floorplan-pfu_center floorplan-pfu_top \
+                 scan-shift-pfu_lane scan-shift-pfu_center scan-shift-pfu_top \
+                 ir-split flat-timing-func flat-timing-shift \
+                 signoff-pfu_lane_b0 signoff-pfu_top_b0 \
+                 scan-shift-pfu_lane_b0 scan-shift-pfu_top_b0 flat-timing-b0
+RELEASE_ITEMS := $(SIGNOFF_ITEMS) release-pfu_lane release-pfu_center release-pfu_top \
+                 release-pfu_lane_b0 release-pfu_top_b0
+
+.PHONY: release
+
+# The release also gathers the hand-off folder of both revisions
+release: handoff
+$(eval $(call table_rule,signoff,$(SIGNOFF_ITEMS)))
+$(eval $(call table_rule,release,$(RELEASE_ITEMS)))
 
 # Own checks alone, on what is already built
 signoff-scripts:
