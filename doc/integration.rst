@@ -150,10 +150,10 @@ runs named with them.
 ================  =====  ======  ===================================  ===============
 Part              Share  Drop    Measured                             Run
 ================  =====  ======  ===================================  ===============
-``pfu_lane``      1%     7 mV    ``VDD`` 0.36%, ``VSS`` 0.43%         lane-signoff-12
-``pfu_center``    1%     7 mV    ``VDD`` 0.51%, ``VSS`` 0.54%         center-signoff-13
-``pfu_top``       2%     14 mV   ``VDD`` 0.88%, ``VSS`` 0.65%         top-signoff-7
-unit in all       3%     21 mV   at most 0.99% (``u_center``, VSS)    own-checks-6
+``pfu_lane``      1%     7 mV    ``VDD`` 0.36%, ``VSS`` 0.43%         release-1
+``pfu_center``    1%     7 mV    ``VDD`` 0.51%, ``VSS`` 0.54%         release-1
+``pfu_top``       2%     14 mV   ``VDD`` 0.88%, ``VSS`` 0.65%         release-1
+unit in all       3%     21 mV   at most 0.99% (``u_center``, VSS)    release-1
 SoC above M7      0%     0 mV
 ================  =====  ======  ===================================  ===============
 
@@ -163,7 +163,7 @@ on top of the unit's 3% and must be carried in the SoC's budget.
 
 The drop assumes 4 mW for each ``fakeram7_64x256`` and 3 mW for each other
 memory, 56 mW for the 16 memories. The whole unit took 159.6 mW in the
-sustained workload (run top-signoff-7). Both figures rest on the memories'
+sustained workload (run release-1, item signoff-pfu_top). Both figures rest on the memories'
 typical-only views and are estimates.
 
 
@@ -376,22 +376,23 @@ in this kit, so their cells in the GDS are empty.
 10  Known limits and open items
 ===============================
 
-The design is not signed off. The partitions pass the sign-off command
-whole in both revisions (B0's center is A0's), and the top is open on slew
-in both. The open items are listed below with
-their figures and the runs that gave them.
+The design is not signed off. Its figures come from ``make -j 3 release``
+on a clean checkout (run release-1). The partitions
+pass the sign-off command whole in both revisions (B0's center is A0's), and
+the top is open on slew in both. The open items are listed below with their
+figures and the runs that gave them.
 
 =============================  ==============================================  ========================
 Item                           Figure                                          Run
 =============================  ==============================================  ========================
-Slew, top                      ``place6112/A`` at 347 ps at SS (limit 320),    top-signoff-7
+Slew, top                      ``place6112/A`` at 347 ps at SS (limit 320),    release-1
                                at the end of a 92 um wire in the west column
-Flat timing across the levels  setup -17.2 ps at SS on 5 scan inputs of the    own-checks-6
+Flat timing across the levels  setup -17.2 ps at SS on 5 scan inputs of the    release-1
                                lanes in ``func``, hold -5.3 ps at FF on 2
                                port inputs in both modes
-Slew, top B0                   A0's ``place6112/A`` at 347 ps, which the       top-b0-signoff-3
+Slew, top B0                   A0's ``place6112/A`` at 347 ps, which the       release-1
                                metal-only change keeps
-Flat timing, B0                setup -24.6 ps at SS and hold -5.4 ps at FF on  flat-b0-1
+Flat timing, B0                setup -24.6 ps at SS and hold -5.4 ps at FF on  release-1
                                the endpoints of A0's misses
 =============================  ==============================================  ========================
 

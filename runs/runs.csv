@@ -154,3 +154,11 @@ scan-b0-1,pfu_top,scan shift of B0's top (scripts/scan_shift.sh on top-b0-eco-4;
 handoff-2,all,make handoff (A0 and B0; 33 files each with manifest.sha256; databases of top-route-16 and top-b0-eco-4),,,,,,,,,pfu_lane-b0-eco.rst
 top-b0-signoff-3,pfu_top,signoff whole of pfu_top_b0 (OPEN: electrical 1 pin A0's place6112/A at 347 ps and record; 29 pass incl. slack frozen equiv routing drc lvs ir levels; database of top-b0-eco-4),421.20x210.60,15.5,,3.4,0,0,3723.3,17.1,pfu_lane-b0-eco.rst
 flat-b0-1,all,scripts/flat_timing.sh on B0 (lane-b0-signoff-6 center-signoff-13 top-b0-signoff-3; func setup -24.6 hold -5.4; shift hold -5.4),,-24.6,-65.2,-5.4,,,,,pfu_lane-b0-eco.rst
+release-1,all,make -j 3 release on a clean checkout of dc7f2d6 (empty build; A0 and B0 built by make; every GDS SPEF netlist and view equal to the earlier runs'),,,,,,,,,release-1.rst
+release-1:signoff-pfu_lane,pfu_lane,signoff whole (PASS; database built by release-1; same GDS as lane-route-12),133.596x87.48,43.5,,3.7,0,0,4187.2,54.0,release-1.rst
+release-1:signoff-pfu_center,pfu_center,signoff whole (PASS; database built by release-1; same GDS as center-route-13),83.700x186.84,6.6,,5.2,0,0,5010.1,52.5,release-1.rst
+release-1:signoff-pfu_top,pfu_top,signoff whole (OPEN: electrical place6112/A 347 ps and record; 27 pass and lock N/A; same GDS and SPEF as top-route-16),421.20x210.60,10.0,,2.9,0,0,3723.3,17.1,release-1.rst
+release-1:signoff-pfu_lane_b0,pfu_lane,signoff whole of pfu_lane_b0 (PASS; same GDS as lane-b0-eco-7),133.596x87.48,43.1,,4.1,0,0,4187.2,54.0,release-1.rst
+release-1:own-checks,all,reset floorplan scan shift (A0 levels and B0 lane and top) and IR split pass,,,,,,,,,release-1.rst
+release-1:release-partitions,all,signoff run --release on pfu_lane pfu_center pfu_lane_b0 (PASS each),,,,,,,,,release-1.rst
+release-1:flat-timing,all,scripts/flat_timing.sh func and shift on release-1's A0 runs (func setup -17.2 hold -5.3; shift hold -5.3; same as own-checks-6),,-17.2,-50.4,-5.3,,,,,release-1.rst

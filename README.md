@@ -6,52 +6,54 @@ The unit is three hardened levels: the top `pfu_top` (stream ingress, registers,
 
 <img src="runs/pfu_top-final.png" width="560" alt="pfu_top routed: four lanes around the tall center, histogram memories at the east edge, M7 straps over the die">
 
-*The unit routed: `pfu_top` with its four lanes and the center in place (421.20 x 210.60 um), run top-route-16 of runs/runs.csv.*
+*The unit routed: `pfu_top` with its four lanes and the center in place (421.20 x 210.60 um), run top-route-16 of runs/runs.csv, whose database release-1 rebuilt bit for bit.*
 
 ## Status
 
-The RTL is frozen. The partitions were rebuilt by `make` from an empty build folder on commit `51c3f07`, on the outline for RTL freeze (specification, section 6.1: lane 133.596 x 87.48 um, center 83.700 x 186.84 um, die 421.20 x 210.60 um). The top's figures come from top-route-16, built from the flow files of commit `1837631`, and B0's top from top-b0-eco-4, built by `make b0` with the flow files of commit `7b834be`. The design is **not signed off**.
+The figures below come from run release-1: `make -j 3 release` on a clean checkout of commit `dc7f2d6`, with an empty build folder, which builds both revisions of every level by make, runs the whole sign-off of the three levels and of B0's lane and top, the project's own checks and `signoff run --release` on each level and revision, and gathers the hand-off folder (runs/release-1.rst, verdicts in runs/release-1-verdicts.txt). This commit differs from `dc7f2d6` only in this README, the documents, the records under `runs/` and the reasons in `signoff/pending`. Every GDS, SPEF, netlist and timing view that release-1 built is bit for bit the file of the earlier runs that built them stage by stage (lane-route-12, center-route-13, top-route-16, lane-b0-eco-7, top-b0-eco-4), so those runs' records hold for it. When this commit was made, release-1 had finished the whole sign-off of the three A0 levels and of B0's lane, every own check of A0, scan shift on B0, the `--release` runs of the three partition configurations and the hand-off folder. B0's top sign-off run, B0's flat timing and the `--release` runs of both tops were still running, so B0's top figures below are those of the earlier runs on the same GDS and SPEF (top-b0-signoff-3, flat-b0-1), and release 1.0 has not been made.
 
-- `pfu_lane` has **SIGNOFF PASS** (lane-signoff-12 on lane-route-12).
-- `pfu_center` has **SIGNOFF PASS** (center-signoff-13 on center-route-13).
-- `pfu_top` (top-route-16, whole run top-signoff-7) is **OPEN** on `electrical` and `record`, and passes the 28 other checks, among them slack in both modes at every corner, routing, DRC, LVS, IR, levels and the outline goals. One pin is over the 320 ps slew limit, `place6112/A` at 347 ps at SS, at the end of a 92 um wire in the west column (runs/pfu_top-route-15.rst, sections 4 and 5). `record` follows, because a run with an open check writes no figures. Two ECO runs on the routed database buffered it and closed slack, but moved the slew miss to rerouted neighbours (up to 406 ps), so neither was kept and the item stays listed after three attempts (runs/pfu_top-repair.rst).
-- B0: `pfu_lane_b0` has **SIGNOFF PASS** (lane-b0-signoff-6 on lane-b0-eco-7). `pfu_top_b0` (top-b0-eco-4 on top-route-16, whole run top-b0-signoff-3) is **OPEN** on `electrical` and `record` only, with 29 checks passed, among them slack, `frozen` (no change to base layers, placement, pins, outline or tree but the new flop), `equiv`, routing, DRC, LVS, IR and levels. The one open pin is A0's `place6112/A`, which a metal-only change keeps. The patch's own long wires, which had left 8 pins up to 748 ps in top-b0-signoff-1, now reach their loads through chains of spare inverters (runs/pfu_lane-b0-eco.rst, last section). Scan shift passes through B0's chains (scan-b0-1). The center is A0's in both revisions.
-- Own checks (own-checks-6): reset, floorplan and scan at every level, scan shift through every chain, and the IR split pass. Flat timing fails in both modes, by 17.2 ps of setup and 5.3 ps of hold. On B0 (flat-b0-1) it fails on the same endpoints by 24.6 ps and 5.4 ps.
-- The hand-off folder is built by `make handoff` for A0 and B0 (33 files each, with `manifest.sha256`) from the databases above (handoff-2). Release 1.0 has not been made: the top is not signed off in either revision, and no `make signoff` from a clean checkout or `signoff run --release` was run.
+The RTL is frozen, on the outline for RTL freeze (specification, section 6.1: lane 133.596 x 87.48 um, center 83.700 x 186.84 um, die 421.20 x 210.60 um). The design is **not signed off**: the top is open in both revisions on one slew pin, and flat timing across the levels misses, each after three attempts.
 
-Figures come from the runs named in the table, whose sign-off runs use parasitics extracted from the routed layout, 5% OCV and both modes (func and shift) at SS, TT and FF. Figures that depend on the memories rest on their typical-only views and are estimates.
+- `pfu_lane` has **SIGNOFF PASS** (release-1: signoff-pfu_lane, and release-pfu_lane with `--release`).
+- `pfu_center` has **SIGNOFF PASS** (release-1: signoff-pfu_center, and release-pfu_center with `--release`).
+- `pfu_top` is **OPEN** on `electrical` and `record` (release-1: signoff-pfu_top), and passes the 28 other checks, among them slack in both modes at every corner, routing, DRC, LVS, IR, levels and the outline goals. One pin is over the 320 ps slew limit, `place6112/A` at 347 ps at SS, at the end of a 92 um wire in the west column (runs/pfu_top-route-15.rst, sections 4 and 5). `record` follows, because a run with an open check writes no figures. Two ECO runs on the routed database buffered it and closed slack, but moved the slew miss to rerouted neighbours (up to 406 ps), so neither was kept and the item stays listed after three attempts (runs/pfu_top-repair.rst).
+- B0: `pfu_lane_b0` has **SIGNOFF PASS** (release-1: signoff-pfu_lane_b0, and release-pfu_lane_b0 with `--release`). `pfu_top_b0` is **OPEN** on `electrical` and `record` only (top-b0-signoff-3, on the GDS and SPEF that release-1 rebuilt; release-1's own run was still running at this commit), with 29 checks passed, among them slack, `frozen` (no change to base layers, placement, pins, outline or tree but the new flop), `equiv`, routing, DRC, LVS, IR and levels. The one open pin is A0's `place6112/A`, which a metal-only change keeps. The patch's own long wires reach their loads through chains of spare inverters (runs/pfu_lane-b0-eco.rst, last section). The center is A0's in both revisions.
+- Own checks (release-1): reset, floorplan and scan at every level, scan shift through every chain of both revisions, and the IR split pass. Flat timing fails in both modes, by 17.2 ps of setup and 5.3 ps of hold. On B0 it failed by 24.6 ps and 5.4 ps on the same endpoints (flat-b0-1, on the same files; release-1's flat-timing-b0 had not started at this commit).
+- The hand-off folder of A0 and B0 (33 files each, with `manifest.sha256`) is built by `make handoff`, which `make release` runs. release-1 built both, and both manifests check.
+
+Figures come from release-1, whose items the table names; its sign-off runs use parasitics extracted from the routed layout, 5% OCV and both modes (func and shift) at SS, TT and FF. Figures that depend on the memories rest on their typical-only views and are estimates.
 
 | Target | Required | Lane | Center | Top | Run |
 |---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | PASS | PASS | OPEN (electrical, record) | lane-signoff-12, center-signoff-13, top-signoff-7 |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS | OPEN (electrical, record) | release-1: signoff-pfu_lane, -pfu_center, -pfu_top |
 | Setup at SS, func | >= 0 at 1.111 ns | +43.5 ps | +6.6 ps | +10.0 ps | same |
 | Hold at FF and SS | >= 0 | +3.7 ps | +5.2 ps | +2.9 ps at FF, +13.5 ps at SS | same |
 | Clock pins | slew <= 60 ps at TT, port registers within 5% of the period | pass | 57.5 ps, 48.4 ps | 37.0 ps, 28.6 ps | same |
 | Slew, capacitance, port buffers | library limits (320 ps on every pin at the top), a buffer at every port | pass | pass | 1 pin at 347 ps (miss) | same |
 | Router violations, DRC, LVS | 0, kit deck, no class beyond a stock block's | 0, pass, pass | 0, pass, pass | 0, pass, pass | same |
-| Static IR drop | 1% per partition, 2% top, 3% in all | 0.43% | 0.54% | 0.88%, at most 0.99% in all | same, `scripts/ir_split.py` (own-checks-6) |
+| Static IR drop | 1% per partition, 2% top, 3% in all | 0.43% | 0.54% | 0.88%, at most 0.99% in all | same, `scripts/ir_split.py` (release-1: ir-split) |
 | Power (workload) | reported | 22.2 mW (estimate) | 40.4 mW (estimate) | 159.6 mW for the unit (estimate) | same |
-| Throughput | >= 0.99 pixels per cycle, at most 8 cycles a frame boundary | 0.9985 at the label port, 7 cycles | | | bench run `test=workload` |
-| SLVT share | <= 28% of cells | 0% | 0% | 0.1% | `cell_summary` of the final stage |
-| Utilization, routed | lanes 54%, center 52% (+/- 2) | 54.0% | 52.5% | | `scripts/check_floorplan.tcl` on final.odb (own-checks-6) |
-| Outline | 2:1 die, 88,260 to 89,150 um2 | 133.596 x 87.48 um | 83.700 x 186.84 um | 421.20 x 210.60 um, goals pass | top-signoff-7 |
-| Spare cells | 3% of cell area, a spare within 25 um of every flop | 3.08%, 17.4 um | 3.53%, 15.7 um | 4.21%, 16.1 um | `scripts/check_floorplan.tcl` (own-checks-6) |
-| Routing layers | partitions M1 to M6, top to M7 with a third of M7 kept free | M6, pass | M6, pass | M7, 33.4% of M7 tracks kept | signoff, `scripts/check_floorplan.tcl` |
-| Mutants, coverage | 85% of 30 and 70% of 20 in control, 90% of lines and branches | pass | pass | pass | signoff mutants and coverage |
-| Scan | every flop on a chain, at most 1,000 a chain, shift through every chain | 8 chains, longest 506, shift pass | 8 chains, longest 785, shift pass | 8 chains, longest 574, shift pass | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` (own-checks-6) |
-| Flat timing | setup and hold >= 0 across the hierarchy | | | setup -17.2 ps at SS, hold -5.3 ps at FF (miss) | `scripts/flat_timing.sh` (own-checks-6) |
+| Throughput | >= 0.99 pixels per cycle, at most 8 cycles a frame boundary | 0.9985 at the label port, 7 cycles | | | release-1, bench check (run `test=workload`) |
+| SLVT share | <= 28% of cells | 0% | 0% | 0.1% | `cell_summary` of the final stage (release-1) |
+| Utilization, routed | lanes 54%, center 52% (+/- 2) | 54.0% | 52.5% | | `scripts/check_floorplan.tcl` on final.odb (release-1) |
+| Outline | 2:1 die, 88,260 to 89,150 um2 | 133.596 x 87.48 um | 83.700 x 186.84 um | 421.20 x 210.60 um, goals pass | release-1: signoff-pfu_top |
+| Spare cells | 3% of cell area, a spare within 25 um of every flop | 3.08%, 17.4 um | 3.53%, 15.7 um | 4.21%, 16.1 um | `scripts/check_floorplan.tcl` (release-1) |
+| Routing layers | partitions M1 to M6, top to M7 with a third of M7 kept free | M6, pass | M6, pass | M7, 33.4% of M7 tracks kept | release-1: signoff, `scripts/check_floorplan.tcl` |
+| Mutants, coverage | 85% of 30 and 70% of 20 in control, 90% of lines and branches | pass | pass | pass | release-1: signoff mutants and coverage |
+| Scan | every flop on a chain, at most 1,000 a chain, shift through every chain | 8 chains, longest 506, shift pass | 8 chains, longest 785, shift pass | 8 chains, longest 574, shift pass | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` (release-1) |
+| Flat timing | setup and hold >= 0 across the hierarchy | | | setup -17.2 ps at SS, hold -5.3 ps at FF (miss) | `scripts/flat_timing.sh` (release-1) |
 
 The table below gives B0's figures where they differ from A0's.
 
 | Target | Required | Lane B0 | Top B0 | Run |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | PASS | OPEN (electrical, record) | lane-b0-signoff-6, top-b0-signoff-3 |
+| Whole sign-off | SIGNOFF PASS | PASS | OPEN (electrical, record) | release-1: signoff-pfu_lane_b0; top: top-b0-signoff-3 |
 | Setup at SS, hold at FF | >= 0 | +43.1 ps, +4.1 ps | +15.5 ps, +3.4 ps | same |
 | Base layers, placement, pins, outline as A0 | `frozen` passes | pass | pass (the new flop excepted) | same |
 | Equivalence to the B0 netlist | `equiv` passes | pass | pass | same |
 | Slew | 320 ps | pass | 1 pin, A0's `place6112/A` at 347 ps (miss) | same |
-| Spares used | from A0's spares only | 72 | 47 (18 gates, the new flop, 28 inverters in 8 repeater chains) | lane-b0-eco-7, top-b0-eco-4 |
-| Scan shift | every chain | pass | pass, chain 3 575 flops | scan-b0-1 |
+| Spares used | from A0's spares only | 72 | 47 (18 gates, the new flop, 28 inverters in 8 repeater chains) | release-1, B0 ECO stages (as lane-b0-eco-7, top-b0-eco-4) |
+| Scan shift | every chain | pass | pass, chain 3 575 flops | release-1: scan-shift-pfu_lane_b0, -pfu_top_b0 |
 | Flat timing | setup and hold >= 0 | | setup -24.6 ps at SS, hold -5.4 ps at FF (miss) | flat-b0-1 |
 
 Open, each in `signoff/pending` with its figure: the top's one slew pin in both revisions and flat timing in both modes. Flat timing derates the partitions' internal paths, which their timing views fold into fixed arcs, and it counts the port budgets from a flop inside the center, since the mean clock arrival then covers every partition flop (runs/pfu_top-route-15.rst, section 6). The top's port paths closed once the flow read its constraints after the parasitics, as sign-off does: the port budgets count from the register nearest the mean clock arrival, chosen when the constraints are read, and the flow had chosen one 30 ps late (runs/pfu_top-route-15.rst, section 1). The partitions' timing views give their inputs no transition limit, so the top's constraints now hold every pin to the kit's 320 ps, which top-route-14 had broken on 530 partition pins by up to 1.33 ns.
@@ -70,7 +72,7 @@ make ci
 
 It runs `signoff run signoff/pfu_top.toml --only lock,design,bench,mutants,coverage`, the four-state reset check of `pfu_top` in Icarus (`scripts/reset_check.sh`) and its failing run on a copy without one output's reset, the lane flow from synthesis through placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check `scripts/check_floorplan.tcl` and its failing run on a copy with a rotated macro, and `signoff run --early` on every level (the lane on its placed database, the center and the top on their synthesized netlists). It takes about 15 minutes.
 
-Stages of a level: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt` (global route and repair), `-route` (fill and detailed route), `-vtswap` (SLVT twins on late paths of the routed database), `-final` (database, DEF, netlist, SPEF) and `-gds`; `make <partition>-views` writes the abstract LEF and the slow, fast and typical Liberty models from the routed partition. `-utilization` and `-congestion` report on the placement. Stages rerun only when the content of their inputs changes, and `build/` holds every result. A whole sign-off run of a level is `signoff run signoff/<level>.toml --out build/signoff/<level>-full`; the partitions go first, because the top reads their views and GDS. `make signoff` rebuilds every level and runs the command and the project's own checks; `make b0` builds revision B0 by the ECO scripts on A0's databases (`eco.mk`), and `make handoff` gathers the hand-off views of both revisions (`handoff.mk`). `make pfu_top-clock-report` writes the top's insertion delays, delay stages and clock derate by corner.
+Stages of a level: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt` (global route and repair), `-route` (fill and detailed route), `-vtswap` (SLVT twins on late paths of the routed database), `-final` (database, DEF, netlist, SPEF) and `-gds`; `make <partition>-views` writes the abstract LEF and the slow, fast and typical Liberty models from the routed partition. `-utilization` and `-congestion` report on the placement. Stages rerun only when the content of their inputs changes, and `build/` holds every result. A whole sign-off run of a level is `signoff run signoff/<level>.toml --out build/signoff/<level>-full`; the partitions go first, because the top reads their views and GDS. `make b0` builds revision B0 by the ECO scripts on A0's databases (`eco.mk`), and `make handoff` gathers the hand-off views of both revisions (`handoff.mk`). `make -j 3 signoff` rebuilds both revisions of every level and runs the whole sign-off of the five configurations (A0's three levels, B0's lane and top) and the project's own checks, each item a rule of its own so that items run side by side (`signoff.mk`); it prints a table of verdicts and fails on anything but PASS. `make -j 3 release` adds `signoff run --release` on each configuration and the hand-off folder. From an empty build folder on 15 cores, release-1 had A0's last verdict after 5 hours 20 minutes (runs/release-1.rst). `make pfu_top-clock-report` writes the top's insertion delays, delay stages and clock derate by corner.
 
 ## Contents
 
