@@ -75,7 +75,7 @@ define verdict_table
 	  else echo "$$failed OF $$total ITEMS NOT PASSED"; exit 1; fi
 endef
 
-# Every item of the whole sign-off has a rule of its own, so that 'make -j 3
+# Every item of the whole sign-off has a rule of its own, so that 'make -j 4
 # signoff' runs items side by side while the levels they need are built. Each
 # item writes one verdict line, and the table reads the items named below.
 # $(call item_rule,ITEM,PREREQUISITES,COMMAND)
@@ -102,11 +102,12 @@ $(VERDICT_DIR)/$(1).verdict: $(4) FORCE
 	  echo "$(1) $$$${verdict:-ERROR} $(VERDICT_DIR)/$(1).log" > $$@
 endef
 
-# $(call table_rule,TARGET,ITEMS) prints the verdicts of the items. Anything
+# $(call table_rule,TARGET,ITEMS[,PREREQUISITES]) prints the verdicts of the items,
+# after the build chains, which come first so that they start first. Anything
 # but PASS fails, because the design is signed off only when every level
 # passes whole and every own check passes.
 define table_rule
-$(1): $(foreach item,$(2),$(VERDICT_DIR)/$(item).verdict)
+$(1): $(BUILD_CHAINS) $(3) $(foreach item,$(2),$(VERDICT_DIR)/$(item).verdict)
 	@cat $(foreach item,$(2),$(VERDICT_DIR)/$(item).verdict) > $(VERDICT_DIR)/$(1).txt
 	@echo
 	@{ echo "item verdict log"; cat $(VERDICT_DIR)/$(1).txt; } | column -t
@@ -115,26 +116,87 @@ $(1): $(foreach item,$(2),$(VERDICT_DIR)/$(item).verdict)
 	  else echo "$$$$failed OF $$$$total ITEMS NOT PASSED"; exit 1; fi
 endef
 
-A0_LEVEL_FILES = $(foreach level,pfu_lane pfu_center pfu_top,$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.odb)
 A0_RUNS        = $(foreach level,pfu_lane pfu_center pfu_top,$(VERDICT_DIR)/signoff-$(level).verdict)
 B0_RUNS        = $(VERDICT_DIR)/signoff-pfu_lane_b0.verdict $(VERDICT_DIR)/signoff-pfu_center.verdict \
                  $(VERDICT_DIR)/signoff-pfu_top_b0.verdict
 
+# ----------------------------------------------------------------------------
+# Build chains
+# ----------------------------------------------------------------------------
+
+# The builds run in three jobs, each a make of its own on the shared job
+# slots: the lane in both revisions, the center, and the top with B0's top
+# ECO, which is the longest chain. A job keeps its slot from its first stage
+# to its last, so that no sign-off run takes the slot between two stages. The
+# top's job starts beside the partitions' jobs and waits in its slot until
+# both have written their state for this make, so that the top starts the
+# moment the center's views are done. The items read the chains' markers and
+# never a build target, so that no build runs twice at once. The goals list
+# the chains first, which starts all three at once from 3 slots on; serially,
+# the partitions go first and the top does not wait.
+CHAIN_DIR     := $(BUILD)/chains
+CHAIN_RUN     := $(shell date +%s.%N)
+CHAIN_WAIT    ?= 21600
+CHAIN_LANE    := $(CHAIN_DIR)/lane.done
+CHAIN_CENTER  := $(CHAIN_DIR)/center.done
+CHAIN_TOP     := $(CHAIN_DIR)/top.done
+BUILD_CHAINS  := $(CHAIN_LANE) $(CHAIN_CENTER) $(CHAIN_TOP)
+
+GOALS_lane    := pfu_lane-views pfu_lane-gds b0-pfu_lane-views b0-pfu_lane-gds
+GOALS_center  := pfu_center-views pfu_center-gds
+
+# $(call chain_rule,NAME) builds the chain's goals and writes its state, built
+# or failed, with the run's stamp
+define chain_rule
+$(CHAIN_$(1)): FORCE
+	@mkdir -p $(CHAIN_DIR)
+	@rm -f $$@
+	@echo "chain $(2) started"
+	@if $$(MAKE) --no-print-directory $(GOALS_$(2)); then \
+	  echo "$(CHAIN_RUN) built" > $(CHAIN_DIR)/$(2).state; touch $$@; echo "chain $(2) built"; \
+	else echo "$(CHAIN_RUN) failed" > $(CHAIN_DIR)/$(2).state; exit 1; fi
+endef
+$(eval $(call chain_rule,LANE,lane))
+$(eval $(call chain_rule,CENTER,center))
+
+# $(call chain_state,NAME) is true once the chain has built in this make, and
+# fails the top's job once it has failed
+chain_state = { state=$$(cat $(CHAIN_DIR)/$(1).state 2> /dev/null); \
+                if [ "$$state" = "$(CHAIN_RUN) failed" ]; then echo "chain top: the $(1) chain failed"; exit 1; fi; \
+                [ "$$state" = "$(CHAIN_RUN) built" ]; }
+
+$(CHAIN_TOP): FORCE
+	@mkdir -p $(CHAIN_DIR)
+	@rm -f $@
+	@echo "chain top waits for the partitions"
+	@waited=0; until $(call chain_state,lane) && $(call chain_state,center); do \
+	  if [ $$waited -ge $(CHAIN_WAIT) ]; then echo "chain top: no partitions after $$waited s"; exit 1; fi; \
+	  sleep 10; waited=$$((waited + 10)); \
+	done
+	@echo "chain top started"
+	@$(MAKE) --no-print-directory pfu_top-gds
+	@$(MAKE) --no-print-directory b0-pfu_top-gds
+	@touch $@
+	@echo "chain top built"
+
 # The top's check of levels reads the partitions' whole runs, so they go first.
 # B0's top reads B0's lane and A0's center.
-LEVEL_INPUTS_pfu_lane    = pfu_lane-gds pfu_lane-views
-LEVEL_INPUTS_pfu_center  = pfu_center-gds pfu_center-views
-LEVEL_INPUTS_pfu_top     = pfu_top-gds $(VERDICT_DIR)/signoff-pfu_lane.verdict $(VERDICT_DIR)/signoff-pfu_center.verdict
-LEVEL_INPUTS_pfu_lane_b0 = b0-pfu_lane-gds b0-pfu_lane-views
-LEVEL_INPUTS_pfu_top_b0  = b0-pfu_top-gds $(VERDICT_DIR)/signoff-pfu_lane_b0.verdict $(VERDICT_DIR)/signoff-pfu_center.verdict
+LEVEL_INPUTS_pfu_lane    = $(CHAIN_LANE)
+LEVEL_INPUTS_pfu_center  = $(CHAIN_CENTER)
+LEVEL_INPUTS_pfu_top     = $(CHAIN_TOP) $(VERDICT_DIR)/signoff-pfu_lane.verdict $(VERDICT_DIR)/signoff-pfu_center.verdict
+LEVEL_INPUTS_pfu_lane_b0 = $(CHAIN_LANE)
+LEVEL_INPUTS_pfu_top_b0  = $(CHAIN_TOP) $(VERDICT_DIR)/signoff-pfu_lane_b0.verdict $(VERDICT_DIR)/signoff-pfu_center.verdict
 SIGNOFF_LEVELS           = pfu_lane pfu_center pfu_top pfu_lane_b0 pfu_top_b0
+CHAIN_pfu_lane           = $(CHAIN_LANE)
+CHAIN_pfu_center         = $(CHAIN_CENTER)
+CHAIN_pfu_top            = $(CHAIN_TOP)
 
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call level_rule,signoff-$(level),$(level),$(level)-full,$(LEVEL_INPUTS_$(level)))))
 
 # Own checks of A0
 $(eval $(call item_rule,check-reset,,$(MAKE) --no-print-directory check-reset))
-$(foreach level,pfu_lane pfu_center pfu_top,$(eval $(call item_rule,floorplan-$(level),$(level)-gds,$(call floorplan_check,$(level)))))
-$(foreach level,pfu_lane pfu_center pfu_top,$(eval $(call item_rule,scan-shift-$(level),$(level)-gds,$(call shift_check,$(level)))))
+$(foreach level,pfu_lane pfu_center pfu_top,$(eval $(call item_rule,floorplan-$(level),$(CHAIN_$(level)),$(call floorplan_check,$(level)))))
+$(foreach level,pfu_lane pfu_center pfu_top,$(eval $(call item_rule,scan-shift-$(level),$(CHAIN_$(level)),$(call shift_check,$(level)))))
 $(eval $(call item_rule,ir-split,$(A0_RUNS),$(PYTHON) scripts/ir_split.py $(IR_RUNS)))
 $(eval $(call item_rule,flat-timing-func,$(A0_RUNS),$(call flat_check,func)))
 $(eval $(call item_rule,flat-timing-shift,$(A0_RUNS) $(VERDICT_DIR)/flat-timing-func.verdict,$(call flat_check,shift)))
@@ -149,7 +211,7 @@ b0_flat_check  = { rm -rf $(FLAT_B0_RUNS) && mkdir -p $(FLAT_B0_RUNS) \
                    && ln -s ../signoff/pfu_center-full $(FLAT_B0_RUNS)/pfu_center-full \
                    && ln -s ../signoff/pfu_top_b0-full $(FLAT_B0_RUNS)/pfu_top-full \
                    && FLAT_RUNS=$(FLAT_B0_RUNS) FLAT_OUT=$(FLAT_B0_OUT) scripts/flat_timing.sh func shift; }
-$(foreach level,pfu_lane pfu_top,$(eval $(call item_rule,scan-shift-$(level)_b0,b0-$(level)-gds,$(call b0_shift_check,$(level)))))
+$(foreach level,pfu_lane pfu_top,$(eval $(call item_rule,scan-shift-$(level)_b0,$(CHAIN_$(level)),$(call b0_shift_check,$(level)))))
 $(eval $(call item_rule,flat-timing-b0,$(B0_RUNS),$(b0_flat_check)))
 
 # The release bars on every level and revision. A run with --release reads
@@ -167,10 +229,13 @@ RELEASE_ITEMS := $(SIGNOFF_ITEMS) release-pfu_lane release-pfu_center release-pf
 
 .PHONY: release
 
-# The release also gathers the hand-off folder of both revisions
-release: handoff
+# The release also gathers the hand-off folder of both revisions, once every
+# chain is built
+.PHONY: release-handoff
+release-handoff: $(BUILD_CHAINS)
+	@$(MAKE) --no-print-directory handoff
 $(eval $(call table_rule,signoff,$(SIGNOFF_ITEMS)))
-$(eval $(call table_rule,release,$(RELEASE_ITEMS)))
+$(eval $(call table_rule,release,$(RELEASE_ITEMS),release-handoff))
 
 # Own checks alone, on what is already built
 signoff-scripts:

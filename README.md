@@ -77,7 +77,7 @@ make ci
 
 It runs `signoff run signoff/pfu_top.toml --only lock,design,bench,mutants,coverage`, the four-state reset check of `pfu_top` in Icarus (`scripts/reset_check.sh`) and its failing run on a copy without one output's reset, the lane flow from synthesis through placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check `scripts/check_floorplan.tcl` and its failing run on a copy with a rotated macro, and `signoff run --early` on every level (the lane on its placed database, the center on its global placement, where its scan chains exist, and the top on its synthesized netlist). It takes about 18 minutes.
 
-Stages of a level: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt` (global route and repair), `-route` (fill and detailed route), `-vtswap` (SLVT twins on late paths of the routed database), `-final` (database, DEF, netlist, SPEF) and `-gds`; `make <partition>-views` writes the abstract LEF and the slow, fast and typical Liberty models from the routed partition. `-utilization` and `-congestion` report on the placement. Stages rerun only when the content of their inputs changes, and `build/` holds every result. A whole sign-off run of a level is `signoff run signoff/<level>.toml --out build/signoff/<level>-full`; the partitions go first, because the top reads their views and GDS. `make b0` builds revision B0 by the ECO scripts on A0's databases (`eco.mk`), and `make handoff` gathers the hand-off views of both revisions (`handoff.mk`). `make -j 3 signoff` rebuilds both revisions of every level and runs the whole sign-off of the five configurations (A0's three levels, B0's lane and top) and the project's own checks, each item a rule of its own so that items run side by side (`signoff.mk`); it prints a table of verdicts and fails on anything but PASS. `make -j 3 release` adds `signoff run --release` on each configuration, beside the whole run of the same configuration, and the hand-off folder. From an empty build folder on 15 cores, release-1 had A0's last verdict after 5 hours 20 minutes (runs/release-1.rst). `make pfu_top-clock-report` writes the top's insertion delays, delay stages and clock derate by corner.
+Stages of a level: `make <level>-synth`, `-floorplan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt` (global route and repair), `-route` (fill and detailed route), `-vtswap` (SLVT twins on late paths of the routed database), `-final` (database, DEF, netlist, SPEF) and `-gds`; `make <partition>-views` writes the abstract LEF and the slow, fast and typical Liberty models from the routed partition. `-utilization` and `-congestion` report on the placement. Stages rerun only when the content of their inputs changes, and `build/` holds every result. A whole sign-off run of a level is `signoff run signoff/<level>.toml --out build/signoff/<level>-full`; the partitions go first, because the top reads their views and GDS. `make b0` builds revision B0 by the ECO scripts on A0's databases (`eco.mk`), and `make handoff` gathers the hand-off views of both revisions (`handoff.mk`). `make -j 4 signoff` rebuilds both revisions of every level and runs the whole sign-off of the five configurations (A0's three levels, B0's lane and top) and the project's own checks, each item a rule of its own so that items run side by side (`signoff.mk`); it prints a table of verdicts and fails on anything but PASS. The builds run as three chains, the lane in both revisions, the center, and the top with B0's top ECO, each a make of its own that keeps its job slot from its first stage to its last, so that no sign-off run takes the slot of the longest chain; the top's chain starts at once and waits in its slot for both partitions. `make -j 4 release` adds `signoff run --release` on each configuration, beside the whole run of the same configuration, and the hand-off folder. From an empty build folder on 15 cores, release-1 had A0's last verdict after 5 hours 20 minutes (runs/release-1.rst). `make pfu_top-clock-report` writes the top's insertion delays, delay stages and clock derate by corner.
 
 ## Contents
 
