@@ -10,7 +10,7 @@ The unit is three hardened levels: the top `pfu_top` (stream ingress, registers,
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit `6bdb65f`, whose figures come from run release-1 (`make -j 3 release` on a clean checkout of `dc7f2d6`, runs/release-1.rst): it signed off both partitions and B0's lane, and left both tops open on one slew pin (`place6112/A` at 347 ps) and flat timing failing. Commits `8514c74` to `d440d09` change the constraints and the flow on four points. Every level was rebuilt from them stage by stage in the working build folder, the partitions and B0's lane on commit `22a90ea` and the top and B0's top on `b043afc`, and judged by whole sign-off runs with `--record` under the sign-off configuration of `d440d09`, which the figures below come from (runs/pfu_top-route-19.rst). The commit after these builds adds 30 ps of hold margin on the merge's output bank to the top's global route. Its scratch run top-route-22 ends the final stage at +3.6 ps of hold and +11.8 ps of setup, but no sign-off run has judged it. Release 1.1, one `make release` from a clean checkout of one commit, has not been run.
+The design is **not signed off**. Release 1.0 is commit `6bdb65f`, whose figures come from run release-1 (`make -j 3 release` on a clean checkout of `dc7f2d6`, runs/release-1.rst): it signed off both partitions and B0's lane, and left both tops open on one slew pin (`place6112/A` at 347 ps) and flat timing failing. Commits `8514c74` to `d440d09` change the constraints and the flow on four points. Every level was rebuilt from them stage by stage in the working build folder, the partitions and B0's lane on commit `22a90ea` and the top and B0's top on `b043afc`, and judged by whole sign-off runs with `--record` under the sign-off configuration of `d440d09`, which the figures below come from (runs/pfu_top-route-19.rst). The commit after these builds adds 30 ps of hold margin on the merge's output bank to the top's global route. Its scratch run top-route-22 ends the final stage at +3.6 ps of hold and +11.8 ps of setup, but no sign-off run has judged it. Release 1.1, one `make release` from a clean checkout of one commit, has not been run yet. Its commit lists no row in `signoff/pending`, because the rebuilt top is expected to meet hold and a row under which nothing fails is itself a failure; a miss then shows as FAIL and not as OPEN.
 
 - The setup check from the scan inputs is cut in functional mode at every level, and hold stays timed. A scan input reaches only SI pins, which no flop samples while `scan_en` is 0. The testbench drives every `scan_in` bit at random in every run and passes on the RTL and on the netlists (doc/integration.rst, section 6.2).
 - The top's global route repairs once more every net that its estimate puts above 200 ps of slew, to 176 ps. Extraction had given these long bus wires up to 1.48 times the estimate on the same layers.
@@ -61,7 +61,7 @@ The table below gives B0's figures where they differ from A0's.
 | Scan shift | every chain | pass | pass | `scripts/scan_shift.sh` on both B0 databases |
 | Flat timing | setup and hold >= 0 | | setup +6.6 ps, hold -1.9 ps at FF (miss, A0's endpoint) | `scripts/flat_timing.sh` on the B0 runs |
 
-Open, each in `signoff/pending` with its figure: the hold miss in the top's merge, in sign-off and in flat timing, the same endpoint in B0, which B0's ECO keeps as A0 has it. The partitions' timing views carry no derate and fold each input's path into a fixed arc for a step at the pin; flat timing was up to 53 ps worse than the view-based top on a port group's worst path (runs/pfu_top-route-19.rst, section 3), and it is flat timing that judges those paths.
+Open at the figures below, and listed in `signoff/pending` until the commit that runs release 1.1: the hold miss in the top's merge, in sign-off and in flat timing, the same endpoint in B0, which B0's ECO keeps as A0 has it. The partitions' timing views carry no derate and fold each input's path into a fixed arc for a step at the pin; flat timing was up to 53 ps worse than the view-based top on a port group's worst path (runs/pfu_top-route-19.rst, section 3), and it is flat timing that judges those paths.
 
 Known weaknesses of the verification are listed in `doc/verification.rst`, section 3: mutants of the default draws that no test at the ports can kill (top 2, 18, 28, 101, 107 and 108; lane 103 and 104), each with the argument for it. A register read open across `rst_n` can return the value from before the reset when the `clk` side had already answered; the interface document states it so. On the top's netlist the testbench's scan-input stream reaches only the top's own chains, since the partitions are simulated from RTL there; the partitions' own netlist runs cover theirs.
 
