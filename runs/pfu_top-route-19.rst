@@ -18,18 +18,18 @@ with the flow's estimate (``estimate_parasitics -global_routing``), and on
 the final database with its extracted SPEF. Length and layers come from the
 global-route guides and from the routed wires. The worst routed pins were:
 
-=====================  ===========================  =========================  ========  ========
-Net                    Driver                       Layers, routed (um)        Est. ps   Routed ps
-=====================  ===========================  =========================  ========  ========
-``north_data[28]``     ``_15446_`` INVx3 (SLVT)     M2 37, M3 96, M4 35        237.5     347.1
-``net6079``            ``place6079`` BUFx3          M3 22, M4 104, M6 39       229.1     318.5
-``south_data[45]``     ``_15260_`` INVx3            M2 106, M3 21              214.2     317.5
-``north_data[27]``     ``_15445_`` INVx3            M2 35, M3 96, M4 28        224.9     316.8
-``net7352``            ``wire7352`` BUFx16f         M5 108, M6 129             215.1     316.4
-``_10891_``            ``_20831_`` OA31x2           M3 32, M4 86, M7 30        226.7     312.5
-``net7292``            ``place7292`` BUFx3          M6 28, M7 179              217.7     312.3
-``net5249``            ``place5249`` BUFx3          M5 100, M6 76              251.5     311.7
-=====================  ===========================  =========================  ========  ========
+==================  ========================  ====================  =======  =========
+Net                 Driver                    Layers, routed (um)   Est. ps  Routed ps
+==================  ========================  ====================  =======  =========
+``north_data[28]``  ``_15446_`` INVx3 (SLVT)  M2 37, M3 96, M4 35   237.5    347.1
+``net6079``         ``place6079`` BUFx3       M3 22, M4 104, M6 39  229.1    318.5
+``south_data[45]``  ``_15260_`` INVx3         M2 106, M3 21         214.2    317.5
+``north_data[27]``  ``_15445_`` INVx3         M2 35, M3 96, M4 28   224.9    316.8
+``net7352``         ``wire7352`` BUFx16f      M5 108, M6 129        215.1    316.4
+``_10891_``         ``_20831_`` OA31x2        M3 32, M4 86, M7 30   226.7    312.5
+``net7292``         ``place7292`` BUFx3       M6 28, M7 179         217.7    312.3
+``net5249``         ``place5249`` BUFx3       M5 100, M6 76         251.5    311.7
+==================  ========================  ====================  =======  =========
 
 Detailed routing kept the layers that global route chose: over the 59 nets
 routed above 256 ps, no layer's length differs by more than 14 um between
@@ -38,15 +38,15 @@ the guides and the routed wires. The miss is in the estimate. For ``north_data[2
 the other record-bus bits over most of its length and extraction counts the
 coupling to them. The ratio of routed to estimated slew by estimate was:
 
-===================  ======  ===============  ================  ===========
-Estimate (ps)        Nets    Largest ratio    Largest routed    Above 288
-===================  ======  ===============  ================  ===========
-100 to 160           1,362   1.75             242.4 ps          0
-160 to 200           533     1.55             260.0 ps          0
-200 to 220           142     1.48             317.5 ps          8
-220 to 240           85      1.46             347.1 ps          8
-above 240            42      1.25             311.7 ps          5
-===================  ======  ===============  ================  ===========
+=============  =====  =============  ==============  =========
+Estimate (ps)  Nets   Largest ratio  Largest routed  Above 288
+=============  =====  =============  ==============  =========
+100 to 160     1,362  1.75           242.4 ps        0
+160 to 200     533    1.55           260.0 ps        0
+200 to 220     142    1.48           317.5 ps        8
+220 to 240     85     1.46           347.1 ps        8
+above 240      42     1.25           311.7 ps        5
+=============  =====  =============  ==============  =========
 
 All 21 routed pins above 288 ps (90% of the limit) had estimates of 209 to
 252 ps, and no net estimated below 200 ps came out above 260 ps. The class
@@ -86,15 +86,15 @@ items; 8 endpoints excepted). The testbench now drives every ``scan_in`` bit
 from a pseudo-random stream of its own in every cycle of every run, and
 checks every output against the reference model as before. With it:
 
-=======================================================  ==========================
-Run                                                      Result
-=======================================================  ==========================
-``--only bench`` (RTL, 11 runs)                          PASS, 15 of 15 items
-``--only gatesim``, ``pfu_top`` (synthesized, final)     PASS, 22 of 22 items
-``--only gatesim``, ``pfu_lane``                         PASS, 22 of 22 items
-``--only gatesim``, ``pfu_center``                       PASS, 22 of 22 items
-the same bench with ``scan_en`` held at 1, top final     BENCH FAIL (46,562 failures)
-=======================================================  ==========================
+====================================================  ============================
+Run                                                   Result
+====================================================  ============================
+``--only bench`` (RTL, 11 runs)                       PASS, 15 of 15 items
+``--only gatesim``, ``pfu_top`` (synthesized, final)  PASS, 22 of 22 items
+``--only gatesim``, ``pfu_lane``                      PASS, 22 of 22 items
+``--only gatesim``, ``pfu_center``                    PASS, 22 of 22 items
+the same bench with ``scan_en`` held at 1, top final  BENCH FAIL (46,562 failures)
+====================================================  ============================
 
 The last row shows that the output checks catch a scan flop that takes SI
 data. The netlist runs were made on release-1's databases. On the top's run
@@ -169,17 +169,17 @@ second builds, lane-route-14 and center-route-14, and B0's lane ECO on
 lane-route-14 (lane-b0-eco-8) were judged by whole sign-off runs with
 ``--record``:
 
-=======================  ==============  ==============  ==============
-Figure                   Lane            Center          Lane B0
-=======================  ==============  ==============  ==============
-verdict                  SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
-setup at SS              +16.2 ps        +14.9 ps        +16.1 ps
-hold                     +7.8 ps         +8.4 ps         +7.8 ps
-cell area                4,202.1 um2     5,007.6 um2     4,202.1 um2
-utilization, routed      54.2%           52.4%           54.2%
-hold buffers at GRT      577             175             (ECO)
-run                      lane-signoff-13 center-signoff-14 lane-b0-signoff-7
-=======================  ==============  ==============  ==============
+===================  ===============  =================  =================
+Figure               Lane             Center             Lane B0
+===================  ===============  =================  =================
+verdict              SIGNOFF PASS     SIGNOFF PASS       SIGNOFF PASS
+setup at SS          +16.2 ps         +14.9 ps           +16.1 ps
+hold                 +7.8 ps          +8.4 ps            +7.8 ps
+cell area            4,202.1 um2      5,007.6 um2        4,202.1 um2
+utilization, routed  54.2%            52.4%              54.2%
+hold buffers at GRT  577              175                (ECO)
+run                  lane-signoff-13  center-signoff-14  lane-b0-signoff-7
+===================  ===============  =================  =================
 
 The lane's setup fell from +43.5 ps (lane-route-12) to +16.2 ps, and the
 center's rose from +6.6 ps to +14.9 ps; the worst paths of the two builds
@@ -243,22 +243,22 @@ the figures derived in section 1.
 top-route-20 is ``make pfu_top-gds`` in the working build on commit
 ``b043afc``, on lane-route-14 and center-route-14.
 
-==================================  ==============  ==============
-Figure                              top-route-16    top-route-20
-==================================  ==============  ==============
-long-wire nets repaired at GRT      none            373 (426 buffers)
-hold buffers at GRT                 1,927           2,456
-setup at GRT                        +20.3 ps        +20.1 ps
-hold at GRT                         +6.1 ps         +6.1 ps
-cell area at GRT                    3,919.1 um2     4,057.4 um2
-GRT overflow, router violations     0, 0            0, 0
-setup before SLVT swaps             -28.1 ps        -37.0 ps
-setup, final stage                  -3.0 ps (1)     +12.1 ps
-hold at FF, final stage             +2.9 ps         -1.9 ps
-setup and hold at sign-off          +10.0, +2.9 ps  SIGNOFF_TOP
-pins above 288 ps at SS             21              1
-worst pin at SS                     347.1 ps        292.1 ps
-==================================  ==============  ==============
+===============================  ==============  =================
+Figure                           top-route-16    top-route-20
+===============================  ==============  =================
+long-wire nets repaired at GRT   none            373 (426 buffers)
+hold buffers at GRT              1,927           2,456
+setup at GRT                     +20.3 ps        +20.1 ps
+hold at GRT                      +6.1 ps         +6.1 ps
+cell area at GRT                 3,919.1 um2     4,057.4 um2
+GRT overflow, router violations  0, 0            0, 0
+setup before SLVT swaps          -28.1 ps        -37.0 ps
+setup, final stage               -3.0 ps (1)     +12.1 ps
+hold at FF, final stage          +2.9 ps         -1.9 ps
+setup and hold at sign-off       +10.0, +2.9 ps  SIGNOFF_TOP
+pins above 288 ps at SS          21              1
+worst pin at SS                  347.1 ps        292.1 ps
+===============================  ==============  =================
 
 (1) The final stage of top-route-16 read its constraints before the SPEF and
 took another reference register than sign-off (top-signoff-7 in the last
@@ -269,16 +269,16 @@ net estimated at 105 ps. Over the 25 nets routed above 240 ps, no layer's
 length differs by more than 7.1 um between the guides and the routed wires.
 The worst routed pins were:
 
-=====================  =================================  =====================  ========  =========
-Net                    Driver                             Layers, routed (um)    Est. ps   Routed ps
-=====================  =================================  =====================  ========  =========
-``net6923``            ``place6923`` BUFx2                M4 16, M5 102          187.6     292.1
-``net444``             ``u_lane0/scan_out[0]``            M4 15, M5 102, M6 14   181.6     273.6
-``scan_out_35_driver`` ``output463`` BUFx2                M5 10, M6 108          184.5     272.0
-``net7253``            ``place7253`` BUFx3                M4 51, M5 99           189.6     269.8
-``net10536``           ``wire10537`` BUFx16f              M5 100, M6 110         182.2     266.0
-``net6671``            ``place6671`` BUFx3                M3 17, M4 108, M5 16   193.4     264.4
-=====================  =================================  =====================  ========  =========
+======================  =======================  ====================  =======  =========
+Net                     Driver                   Layers, routed (um)   Est. ps  Routed ps
+======================  =======================  ====================  =======  =========
+``net6923``             ``place6923`` BUFx2      M4 16, M5 102         187.6    292.1
+``net444``              ``u_lane0/scan_out[0]``  M4 15, M5 102, M6 14  181.6    273.6
+``scan_out_35_driver``  ``output463`` BUFx2      M5 10, M6 108         184.5    272.0
+``net7253``             ``place7253`` BUFx3      M4 51, M5 99          189.6    269.8
+``net10536``            ``wire10537`` BUFx16f    M5 100, M6 110        182.2    266.0
+``net6671``             ``place6671`` BUFx3      M3 17, M4 108, M5 16  193.4    264.4
+======================  =======================  ====================  =======  =========
 
 The hold miss of the final stage is inside the merge,
 ``u_merge.result_word[3][10]_reg`` to ``u_merge.fifo[3][106]_reg`` at
@@ -321,16 +321,16 @@ route at +20.1 ps of setup and +6.1 ps of hold, and routed with no router
 violation. Its final stage, which reads the SPEF ahead of the constraints
 and gave top-route-20's hold within 0.1 ps of sign-off, reads:
 
-======================  ==============  ==============
-Figure                  top-route-20    top-route-22
-======================  ==============  ==============
-setup at SS             +12.1 ps        +11.8 ps
-hold at FF              -1.9 ps         +3.6 ps
-worst hold endpoint     merge bank      ``u_reset.clk_reset_n_reg``
-======================  ==============  ==============
+===================  ============  ===========================
+Figure               top-route-20  top-route-22
+===================  ============  ===========================
+setup at SS          +12.1 ps      +11.8 ps
+hold at FF           -1.9 ps       +3.6 ps
+worst hold endpoint  merge bank    ``u_reset.clk_reset_n_reg``
+===================  ============  ===========================
 
-The change went into the flow afterwards. No sign-off run, slew check, B0
-ECO or flat timing was made on top-route-22.
+The change went into the flow afterwards. The runs on top-route-22 that
+judged it before release 1.1 are in section 11.
 
 9. B0 on top-route-20
 ---------------------
@@ -365,3 +365,43 @@ The builds above are stage by stage in one working build folder, each on the
 commit named, and the scratch runs top-route-19, -21 and -22 are not part of
 it. The view-based and flat comparison of section 3 was made on release-1's
 databases only.
+
+11. Partial sign-off of top-route-22 and B0 on it
+-------------------------------------------------
+
+Before release 1.1, top-route-22 was judged in its scratch copy of the build
+by runs that take only some checks, so their verdict is not a sign-off:
+
+- top-signoff-9: ``signoff run signoff/pfu_top.toml --only slack,electrical``
+  on top-route-22;
+- top-b0-eco-6: B0's top ECO (``flow/pfu_top/eco.tcl``, the script that
+  ``make b0-pfu_top-gds`` runs) on top-route-22, with lane-b0-eco-8's B0
+  lane views;
+- top-b0-signoff-5: ``signoff run signoff/pfu_top_b0.toml --only
+  slack,electrical`` on top-b0-eco-6;
+- own-checks-9 and own-checks-10: ``scripts/flat_timing.sh func shift`` on
+  top-signoff-9 with lane-signoff-13 and center-signoff-14, and on
+  top-b0-signoff-5 with lane-b0-signoff-7 and center-signoff-14.
+
+======================  ==============  ================  ==============  ===============
+Figure                  top-signoff-9   top-b0-signoff-5  own-checks-9    own-checks-10
+                        (A0)            (B0)              (flat, A0)      (flat, B0)
+======================  ==============  ================  ==============  ===============
+setup at SS, func       +12.8 ps        +12.2 ps          +8.6 ps         +6.5 ps
+hold at FF              +3.6 ps         +3.6 ps           +3.6 ps         +3.6 ps
+verdict of the items    36 of 36 pass   36 of 36 pass     PASS            PASS
+worst pin slew at SS    272.7 ps        272.7 ps          --              --
+======================  ==============  ================  ==============  ===============
+
+In both runs the electrical items passed but one, the pending row of the
+scratch checkout (``pfu_top:electrical``, release 1.0's slew pin), under
+which nothing failed any more; the commit that runs release 1.1 has no row
+left. The worst slew pin in both revisions is ``place6941/A`` at 272.7 ps against
+320 ps (292.1 ps on ``output456/A`` in top-route-20), so B0's reroute raised
+no pin above A0's worst. top-b0-eco-6 used 47 spares
+with 10 repeater chains, rerouted 254 nets and left no router violation;
+its stage report gave +3.6 ps of hold, as top-b0-signoff-5 did.
+
+These runs checked neither DRC, LVS, IR, routing, levels nor record, and
+they are not release 1.1's figures.
+

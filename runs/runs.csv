@@ -182,3 +182,8 @@ top-route-21,pfu_top,grt (scratch copy of top-route-20's build from grt; 30 ps m
 top-b0-signoff-4,pfu_top,signoff whole of pfu_top_b0 with --record (FAIL: slack hold -1.9 ps at FF on A0's merge endpoint; electrical and record only for the stale pending rows of release 1.0; 28 pass incl. frozen equiv crossings; figures recorded; database of top-b0-eco-5),421.20x210.60,9.1,,-1.9,0,0,3861.6,17.7,pfu_top-route-19.rst
 own-checks-8,all,scripts/flat_timing.sh func and shift on B0's runs lane-b0-signoff-7 center-signoff-14 top-b0-signoff-4 (func setup +6.6 ps; hold -1.9 ps at FF on A0's merge endpoint in both modes); scan shift of both B0 levels PASS,,6.6,0,-1.9,,,,,pfu_top-route-19.rst
 top-route-22,pfu_top,final (scratch copy of top-route-20's build from grt; 30 ps more hold on the 512 flops of u_merge.fifo; 2939 hold buffers; grt wns 20.1 hold 6.1; final stage hold +3.6 ps at FF; no sign-off run),421.20x210.60,11.8,0,3.6,0,0,4092.6,17.9,pfu_top-route-19.rst
+top-signoff-9,pfu_top,signoff --only slack and electrical on top-route-22 (scratch copy; slack 36 of 36 pass; electrical fails only on the scratch checkout's stale pending row; worst slew place6941/A 272.7 ps; not a sign-off),421.20x210.60,12.8,,3.6,,,,,pfu_top-route-19.rst
+top-b0-eco-6,pfu_top,B0 metal-only ECO on top-route-22 (flow/pfu_top/eco.tcl in the scratch copy with lane-b0-eco-8's views; 47 spares with 10 repeater chains; 254 nets rerouted; 0 router violations),421.20x210.60,822.3,,3.6,0,,,,pfu_top-route-19.rst
+top-b0-signoff-5,pfu_top,signoff --only slack and electrical of pfu_top_b0 on top-b0-eco-6 (slack 36 of 36 pass; electrical fails only on the scratch checkout's stale pending row; worst slew place6941/A 272.7 ps; not a sign-off),421.20x210.60,12.2,,3.6,,,,,pfu_top-route-19.rst
+own-checks-9,all,scripts/flat_timing.sh func and shift on lane-signoff-13 center-signoff-14 top-signoff-9 (PASS; func setup +8.6 ps; hold +3.6 ps at FF),,8.6,0,3.6,,,,,pfu_top-route-19.rst
+own-checks-10,all,scripts/flat_timing.sh func and shift on B0's runs lane-b0-signoff-7 center-signoff-14 top-b0-signoff-5 (PASS; func setup +6.5 ps; hold +3.6 ps at FF),,6.5,0,3.6,,,,,pfu_top-route-19.rst

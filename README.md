@@ -10,7 +10,7 @@ The unit is three hardened levels: the top `pfu_top` (stream ingress, registers,
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit `6bdb65f`, whose figures come from run release-1 (`make -j 3 release` on a clean checkout of `dc7f2d6`, runs/release-1.rst): it signed off both partitions and B0's lane, and left both tops open on one slew pin (`place6112/A` at 347 ps) and flat timing failing. Commits `8514c74` to `d440d09` change the constraints and the flow on four points. Every level was rebuilt from them stage by stage in the working build folder, the partitions and B0's lane on commit `22a90ea` and the top and B0's top on `b043afc`, and judged by whole sign-off runs with `--record` under the sign-off configuration of `d440d09`, which the figures below come from (runs/pfu_top-route-19.rst). The commit after these builds adds 30 ps of hold margin on the merge's output bank to the top's global route. Its scratch run top-route-22 ends the final stage at +3.6 ps of hold and +11.8 ps of setup, but no sign-off run has judged it. Release 1.1, one `make release` from a clean checkout of one commit, has not been run yet. Its commit lists no row in `signoff/pending`, because the rebuilt top is expected to meet hold and a row under which nothing fails is itself a failure; a miss then shows as FAIL and not as OPEN.
+The design is **not signed off**. Release 1.0 is commit `6bdb65f`, whose figures come from run release-1 (`make -j 3 release` on a clean checkout of `dc7f2d6`, runs/release-1.rst): it signed off both partitions and B0's lane, and left both tops open on one slew pin (`place6112/A` at 347 ps) and flat timing failing. Commits `8514c74` to `d440d09` change the constraints and the flow on four points. Every level was rebuilt from them stage by stage in the working build folder, the partitions and B0's lane on commit `22a90ea` and the top and B0's top on `b043afc`, and judged by whole sign-off runs with `--record` under the sign-off configuration of `d440d09`, which the figures below come from (runs/pfu_top-route-19.rst). The commit after these builds adds 30 ps of hold margin on the merge's output bank to the top's global route. Its scratch run top-route-22 ends the final stage at +3.6 ps of hold and +11.8 ps of setup. Runs of `slack` and `electrical` alone on it and on B0's ECO of it (top-signoff-9, top-b0-signoff-5) pass slack in both revisions, at +12.8 and +12.2 ps of setup and +3.6 ps of hold, with every pin within the slew limit (worst 272.7 ps), and flat timing on them passes in both modes (own-checks-9 and -10: setup +8.6 and +6.5 ps, hold +3.6 ps); these are not whole sign-off runs (runs/pfu_top-route-19.rst, section 11). Release 1.1, one `make release` from a clean checkout of one commit, has not been run yet. Its commit lists no row in `signoff/pending`, because the rebuilt top is expected to meet hold and a row under which nothing fails is itself a failure; a miss then shows as FAIL and not as OPEN.
 
 - The setup check from the scan inputs is cut in functional mode at every level, and hold stays timed. A scan input reaches only SI pins, which no flop samples while `scan_en` is 0. The testbench drives every `scan_in` bit at random in every run and passes on the RTL and on the netlists (doc/integration.rst, section 6.2).
 - The top's global route repairs once more every net that its estimate puts above 200 ps of slew, to 176 ps. Extraction had given these long bus wires up to 1.48 times the estimate on the same layers.
