@@ -389,25 +389,14 @@ in this kit, so their cells in the GDS are empty.
 10  Known limits and open items
 ===============================
 
-The design is not signed off. Release 1.0 is commit ``6bdb65f``, whose
-hand-off folder run release-1 built (``make -j 3 release`` on a clean
-checkout). The constraints and the flow have changed since, and each level
-was rebuilt from them and judged whole: both partitions and B0's lane pass,
-and both tops miss hold on one endpoint. The open items are listed below with
-their figures and the runs that gave them.
-
-=============================  ==============================================  ========================
-Item                           Figure                                          Run
-=============================  ==============================================  ========================
-Hold, top                      -1.9 ps at FF on ``u_merge.fifo[3][106]_reg``   top-signoff-8
-                               from ``u_merge.result_word[3][10]_reg``
-Flat timing across the levels  hold -1.9 ps at FF on the same endpoint in      top-signoff-8 runs
-                               both modes; setup +11.5 ps at SS
-Hold, top B0                   A0's endpoint at -1.9 ps, which the             top-b0-signoff-4
-                               metal-only change keeps
-Flat timing, B0                hold -1.9 ps at FF on the same endpoint in      top-b0-signoff-4 runs
-                               both modes; setup +6.6 ps at SS
-=============================  ==============================================  ========================
+Release 1.1 is commit ``564272d``. Its run release-2, one ``make -j 4
+release`` on a clean checkout with an empty build folder, built both
+revisions of every level and the hand-off folder, and gave SIGNOFF PASS in
+the whole run and with ``--release`` for ``pfu_lane``, ``pfu_center``,
+``pfu_top``, ``pfu_lane_b0`` and ``pfu_top_b0``; every own check passed,
+flat timing across the levels in both modes on A0 and on B0 among them.
+No sign-off item is open. The figures and the run are in the Telluride-PFU
+run record of release-2 (``runs/release-2.rst``).
 
 The limits below hold for the hand-off as built.
 

@@ -359,8 +359,9 @@ of both B0 levels.
 10. Not run
 -----------
 
-No ``make release`` ran on these commits, so release 1.1 does not exist yet,
-and neither ``--release`` runs nor the hand-off folder were built from them.
+No ``make release`` ran on these commits, and neither ``--release`` runs
+nor the hand-off folder were built from them. Release 1.1 is run release-2
+on commit ``564272d`` (runs/release-2.rst).
 The builds above are stage by stage in one working build folder, each on the
 commit named, and the scratch runs top-route-19, -21 and -22 are not part of
 it. The view-based and flat comparison of section 3 was made on release-1's

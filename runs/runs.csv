@@ -187,3 +187,4 @@ top-b0-eco-6,pfu_top,B0 metal-only ECO on top-route-22 (flow/pfu_top/eco.tcl in 
 top-b0-signoff-5,pfu_top,signoff --only slack and electrical of pfu_top_b0 on top-b0-eco-6 (slack 36 of 36 pass; electrical fails only on the scratch checkout's stale pending row; worst slew place6941/A 272.7 ps; not a sign-off),421.20x210.60,12.2,,3.6,,,,,pfu_top-route-19.rst
 own-checks-9,all,scripts/flat_timing.sh func and shift on lane-signoff-13 center-signoff-14 top-signoff-9 (PASS; func setup +8.6 ps; hold +3.6 ps at FF),,8.6,0,3.6,,,,,pfu_top-route-19.rst
 own-checks-10,all,scripts/flat_timing.sh func and shift on B0's runs lane-b0-signoff-7 center-signoff-14 top-b0-signoff-5 (PASS; func setup +6.5 ps; hold +3.6 ps at FF),,6.5,0,3.6,,,,,pfu_top-route-19.rst
+release-2,all,make -j 4 release on a clean checkout of 564272d (release 1.1; ALL 23 ITEMS PASS in 316 min; SIGNOFF PASS whole and with --release on pfu_lane pfu_center pfu_top pfu_lane_b0 pfu_top_b0; own checks PASS incl. flat timing on A0 and B0; top: setup +12.8 ps hold +3.6 ps worst slew 272.7 ps; B0 top: +12.2 ps +3.6 ps with 47 spares and 254 nets rerouted),421.20x210.60,12.8,,3.6,0,0,3896.8,17.9,release-2.rst
