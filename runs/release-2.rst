@@ -169,7 +169,21 @@ top ECO as well, 33 minutes after A0's top GDS was written. Splitting the
 top's chain in two would start them at A0's GDS; that order has not been
 written or run.
 
-6. Not run
+6. Recorded figures
+-------------------
+
+After the make, ``signoff run --record`` with ``--only
+size,slack,power,routing,constrained`` and then with ``--only placement``
+renewed the figures of both tops in runs/signoff.csv from the same
+databases, in the same checkout (folders ``build/signoff/LEVEL-record`` and
+``LEVEL-record-placement``). The rows had come from top-signoff-8 and
+top-b0-signoff-4, which missed hold by 1.9 ps; they now read release-2's
+setup, hold, power, wire length and cell area (``pfu_top``: +12.8 ps,
++3.6 ps, 160.3 mW, 472,293 um, 3,896.8 um2). The partitions' rows stand, as
+their files are the same as those of the runs that wrote them (section 4).
+These runs judge nothing beyond release-2's whole runs.
+
+7. Not run
 ----------
 
 - The comparison of view-based and flat slack by port group
@@ -177,6 +191,8 @@ written or run.
   and not repeated on release-2's.
 - The kit has no LVS deck: ``lvs`` traced metal and vias to the cells' pins
   and extracted no device, as in every run before.
-- The commit that carries this record changes the README, the documents,
-  the run records and the top's spare maps and picture (copied from this
-  run's ``build/``), and none of the files that the run read.
+- The commits that carry this record change the README, the documents,
+  the run records, the top's spare maps and picture (copied from this run's
+  ``build/``) and the tops' rows of runs/signoff.csv (section 6). The
+  ``record`` check reads that file; no run has compared against the new
+  rows, which hold release-2's own figures.

@@ -43,33 +43,33 @@ pfu_lane_b0,timed_endpoints,17080
 pfu_lane_b0,wire_length_um,172608
 pfu_top,bench_cycles,53913
 pfu_top,bench_pixels_per_cycle,0.9985
-pfu_top,cell_area_um2,3861.56
+pfu_top,cell_area_um2,3896.77
 pfu_top,core_area_um2,88023.5
 pfu_top,die_area_um2,88704.7
 pfu_top,die_aspect,2
 pfu_top,excepted_endpoints,324
 pfu_top,exceptions,12
-pfu_top,hold_slack_ns,-0.001852
+pfu_top,hold_slack_ns,0.003579
 pfu_top,max_delays_ns,1.111
 pfu_top,period_ns,1.111
-pfu_top,power_mw,160.348
-pfu_top,setup_slack_ns,0.010373
+pfu_top,power_mw,160.342
+pfu_top,setup_slack_ns,0.012843
 pfu_top,synth_cells,16275
 pfu_top,timed_endpoints,24710
-pfu_top,wire_length_um,471810
+pfu_top,wire_length_um,472293
 pfu_top_b0,bench_cycles,53913
 pfu_top_b0,bench_pixels_per_cycle,0.9985
-pfu_top_b0,cell_area_um2,3861.56
+pfu_top_b0,cell_area_um2,3896.77
 pfu_top_b0,core_area_um2,88023.5
 pfu_top_b0,die_area_um2,88704.7
 pfu_top_b0,die_aspect,2
 pfu_top_b0,excepted_endpoints,324
 pfu_top_b0,exceptions,12
-pfu_top_b0,hold_slack_ns,-0.001931
+pfu_top_b0,hold_slack_ns,0.003584
 pfu_top_b0,max_delays_ns,1.111
 pfu_top_b0,period_ns,1.111
-pfu_top_b0,power_mw,160.405
-pfu_top_b0,setup_slack_ns,0.009133
+pfu_top_b0,power_mw,160.398
+pfu_top_b0,setup_slack_ns,0.01218
 pfu_top_b0,synth_cells,16343
 pfu_top_b0,timed_endpoints,24714
-pfu_top_b0,wire_length_um,473070
+pfu_top_b0,wire_length_um,473550
