@@ -99,7 +99,8 @@ of that beat the ingress latches the camera from ``hm_tid``, the width and
 height from ``SIZE[hm_tid]`` and the threshold from ``THRESHOLD``. The values
 are those before any register write landing in the same cycle. They stay with
 the frame until its labels have left. ``hm_tid`` of the later beats is not
-used. The unit takes at most one heatmap beat every two cycles.
+used. The unit takes one heatmap beat every two cycles on average, and up to
+six in consecutive cycles when its buffers are empty.
 
 The frame ends at its beat W x H / 8, whatever ``hm_tlast`` says. The framing
 errors below set ``STATUS.HM_FRAMING``:
@@ -184,7 +185,8 @@ Signal                Value
 
 Frames leave in the order of their pixel frames, and a frame's trailer leaves
 before the next frame's first label beat. ``FRAME_COUNT`` counts a frame when
-its last trailer beat leaves.
+its last trailer beat leaves, and reads the new count from the second cycle
+after that beat leaves.
 
 3.5  Frame order
 ----------------
@@ -232,9 +234,16 @@ event in the table, stays set, and is cleared by a read of ``STATUS``.
 =====  ===============  ========================================================
 Bit    Name             Set by
 =====  ===============  ========================================================
-0      ``HM_FRAMING``   a heatmap framing error (section 3.2)
-1      ``PIX_FRAMING``  a pixel framing error (section 3.3)
-2      ``CAMERA``       a pixel frame whose camera differs from the list's
+0      ``HM_FRAMING``   a heatmap framing error (section 3.2). The bit is set
+                        when the ingress passes the bad beat on to the center or
+                        drops it, which waits while the center's queues are full
+                        (section 7), so it can follow the port's acceptance of
+                        that beat by many cycles.
+1      ``PIX_FRAMING``  a pixel framing error (section 3.3). The bit reads 1 at
+                        most two cycles after the beat that sets it is accepted.
+2      ``CAMERA``       a pixel frame whose camera differs from the list's. The
+                        bit reads 1 at most two cycles after the frame's first
+                        beat is accepted.
 7      ``LIST_FULL``    B0 only, a list of 32 entries loaded into the lanes
                         (section 4.1). Reserved in A0, where it reads 0.
 =====  ===============  ========================================================
@@ -287,8 +296,8 @@ below. In A0, bit 7 reads 0 in every case.
        has been loaded since.
    * - ``reg_rst_n``
      - The bit is not changed. A ``STATUS`` read open across ``reg_rst_n``
-       that had reached the ``clk`` side clears it without an acknowledge
-       (section 6).
+       that had reached the ``clk`` side clears it, and is acknowledged only
+       as section 6 states.
 
 
 5  Register port
@@ -297,9 +306,10 @@ below. In A0, bit 7 reads 0 in every case.
 The requester raises ``reg_req`` together with ``reg_write``, ``reg_addr`` and
 ``reg_wdata``, and holds all four stable until it sees ``reg_ack`` high at a
 rising edge of ``reg_clk``. ``reg_ack`` is high for one cycle. For a read,
-``reg_rdata`` is valid in that cycle and holds until the next acknowledge. For a
-write it carries no meaning. In the cycle after the acknowledge the requester
-may present the next request or lower ``reg_req``. A read is drawn below.
+``reg_rdata`` is valid in that cycle and holds until the next acknowledge or
+``reg_rst_n``. For a write it carries no meaning. In the cycle after the
+acknowledge the requester may present the next request or lower ``reg_req``. A
+read is drawn below.
 
 ::
 
@@ -348,11 +358,14 @@ so a read returns the value after the reset. A write may land before the reset,
 and is then undone by it, or after it.
 
 ``reg_rst_n`` acts through a two-flop synchronizer, so ``reg_ack`` follows it
-by up to four ``reg_clk`` cycles. While it acts, ``reg_ack`` is low and no
-request is taken. An open transfer gets no acknowledge. If its request had
-already reached the ``clk`` side, it is carried out there once, so a write may
-have landed and a read of ``STATUS`` may have cleared its bits. The streams are
-not touched.
+by up to four ``reg_clk`` cycles. An acknowledge in the first four ``reg_clk``
+cycles after ``reg_rst_n`` falls belongs to the transfer open at the fall. No
+new request may be presented in those cycles. While the reset acts,
+``reg_ack`` is low, no request is taken and ``reg_rst_n`` clears ``reg_rdata``
+to 0. A transfer still open when the reset acts gets no acknowledge. If its
+request had already reached the ``clk`` side, it is carried out there once, so
+a write may have landed and a read of ``STATUS`` may have cleared its bits. The
+streams are not touched.
 
 An access presented in the first cycle after either reset ends, a stream beat or
 a register request, is held and completed.
@@ -375,7 +388,7 @@ order is stated or stated to be free.
        frame of camera c starts
      - The frame latches the value before the write. The write applies from the
        next frame. At the ports, a write whose ``reg_ack`` was seen before the
-       frame's first beat was presented applies to that frame, and a write
+       frame's first beat was accepted applies to that frame, and a write
        requested after that beat was accepted applies to later frames. Between
        the two, either outcome is legal.
    * - A write to ``THING_MASK`` in the cycle in which a pixel frame claims its
@@ -439,10 +452,12 @@ order is stated or stated to be free.
    * - ``reg_rst_n`` during stream traffic
      - The streams are not affected.
    * - ``reg_rst_n`` during a register transfer
-     - The transfer gets no acknowledge. It is carried out once on the ``clk``
-       side if its request had reached it, and not at all otherwise.
+     - A transfer still open when the reset acts gets no acknowledge
+       (section 6). It is carried out once on the ``clk`` side if its request
+       had reached it, and not at all otherwise.
    * - Both resets together
-     - Both domains are reset. An open transfer gets no acknowledge and may or
-       may not take effect. The unit then behaves as after ``rst_n``.
+     - Both domains are reset. A transfer still open when the resets act gets
+       no acknowledge and may or may not take effect. The unit then behaves as
+       after ``rst_n``.
    * - An access in the first cycle after a reset ends
      - It is held and completed.

@@ -209,10 +209,12 @@ rings of the lanes absorb the boundary cost of a short run there. A
 
 Each partition input is registered once on entry and each partition output
 comes from a flop, except ``clk``, ``scan_en``, ``test_mode``, ``scan_in`` and
-``scan_out``. The ``rst_n`` of a partition is driven by a top flop and
-registered once more inside the partition. A transfer between levels is a
-push with credits or a single-cycle pulse, so the register stages on both sides
-never lose or duplicate a transfer.
+``scan_out``, and the lane's ``list_count``, ``list_mask`` and ``list_coord``.
+The lane loads those three at the end of the cycle after ``list_load``, and the
+top holds them through that cycle. The ``rst_n`` of a partition is driven by a
+top flop and registered once more inside the partition. A transfer between
+levels is a push with credits or a single-cycle pulse, so the register stages
+on both sides never lose or duplicate a transfer.
 
 4.2  Lane partition
 -------------------
@@ -250,15 +252,22 @@ Port                   Dir    Width  Description
 ``rec_last``           in     1      the lane's last record of its frame
 ``rec_credit``         out    1      pulse, one ring slot freed
 ``list_load``          in     1      pulse, load the list register
-``list_count``         in     6      valid entries, 0 to 32
-``list_mask``          in     19     thing-class mask of the frame
-``list_coord``         in     704    list entries (section 2.3)
+``list_count``         in     6      valid entries, 0 to 32, loaded at the end
+                                     of the cycle after ``list_load``, held by
+                                     the top through that cycle
+``list_mask``          in     19     thing-class mask of the frame, loaded and
+                                     held as ``list_count``
+``list_coord``         in     704    list entries (section 2.3), loaded and
+                                     held as ``list_count``
 ``list_done``          out    1      pulse, the frame's last pass has read the
                                      list
 ``res_valid``          out    1      pulse, one result in this cycle
 ``res_class``          out    5      argmax class, 0 to 18
 ``res_instance``       out    6      instance, 0 to 32
-``res_vote``           out    1      count this pixel (section 2.6)
+``res_vote``           out    1      set for a thing-class pixel whose list
+                                     has at least one entry. The top counts
+                                     the pixel only when ``res_instance`` is
+                                     also not 0.
 ``res_column``         out    3      histogram column, valid with ``res_vote``
 ``res_last``           out    1      the lane's last result of the frame
 ``res_credit``         in     1      pulse, one result FIFO slot freed
@@ -272,6 +281,11 @@ pipeline never stalls. Records of the next frame wait in the ring until
 ``list_load``. After the last pass of its ``rec_last`` record has read the list,
 the lane pulses ``list_done`` once and takes no further record until the next
 ``list_load``. After reset the lane has no list and waits for ``list_load``.
+
+The top sends a lane at most one record every four cycles, and the rate of
+ceil(32 / ``NUM_DU``) cycles a record holds for that spacing. Records in
+consecutive cycles are handled correctly but more slowly, because their writes
+take the tile port from reads.
 
 ``rec_last`` is set on each lane's last record of the frame, that is for
 pixels k >= W x H - 4.
