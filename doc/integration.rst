@@ -14,7 +14,7 @@ a 900 MHz main clock and a 200 MHz register port clock. It fills the NPU's 2:1
 slot, uses metal up to M7 and leaves a third of the M7 tracks to the SoC.
 
 The unit is delivered in two revisions. A0 is the frozen design. B0 is a
-metal-only respin of A0 with two functional changes, and has A0's outline,
+metal-only respin of A0 with three functional changes, and has A0's outline,
 pins and base layers (section 8). Function and registers are specified in the
 Telluride-PFU Specification and the Telluride-PFU Interface document.
 
@@ -317,8 +317,8 @@ free.
 8  Revisions A0 and B0
 ======================
 
-B0 adds the two changes listed below to A0 by metal only, on A0's spare cells.
-The center is unchanged.
+B0 adds the three changes listed below to A0 by metal only, on A0's spare
+cells. The center is unchanged.
 
 =======================  ==============================  =====================================
 Item                     A0                              B0
@@ -330,6 +330,8 @@ Votes and trailer        every thing pixel with a        a far thing pixel is no
                          center is counted               because instance 0 never is
 ``STATUS`` bit 7         reads 0                         ``LIST_FULL``, set on ``list_load``
                                                          with ``list_count`` equal to 32
+``STATUS.PIX_FRAMING``   not set by ``pix_tlast`` on     set by ``pix_tlast`` on any beat of
+                         beat 0 of a claimed frame       a claimed frame but the last
 ``ID``                   0x5046_0A00                     0x5046_0A00
 =======================  ==============================  =====================================
 
@@ -337,7 +339,7 @@ Votes and trailer        every thing pixel with a        a far thing pixel is no
 cycle of a clearing read wins, so the bit stays 1 and the read returns its
 value from before that cycle. ``rst_n`` clears it and ``reg_rst_n`` does not.
 The B0 behaviour is specified in the Telluride-PFU Specification, section 8,
-and the Telluride-PFU Interface document, section 4.1. Because ``ID`` is the
+and the Telluride-PFU Interface document, sections 3.3 and 4.1. Because ``ID`` is the
 same in both revisions, software cannot tell them apart by a register read.
 
 B0 keeps A0's outline, pins, placement and every layer below M1. No cell is

@@ -150,7 +150,8 @@ A claimed frame has W x H beats. The framing errors below set
 - ``pix_tlast`` on a beat other than beat W x H - 1, or missing on that beat,
 - ``pix_tuser`` on a beat inside the frame.
 
-Apart from the dropped beat in the first case, they change nothing else. The
+Apart from the dropped beat in the first case, they change nothing else. In
+A0, ``pix_tlast`` on beat 0 of a claimed frame does not set the bit. The
 unit accepts at most one pixel per cycle, and holds ``pix_tready`` low while the
 lane of the next pixel (lane k mod 4) has no free record slot. A pixel frame can
 claim a list only after the previous pixel frame's list has been loaded into the

@@ -818,9 +818,10 @@ twice its estimate, and sign-off's size check allows one and a half times
 8  B0 readiness
 ===============
 
-A0 freezes at its first sign-off. B0 is a metal-only respin that adds two
-changes on A0's spare cells. No cell moves and the base layers match A0. B0
-is made as an ECO on the A0 database, and both revisions are delivered.
+A0 freezes at its first sign-off. B0 is a metal-only respin that adds the
+three changes below on A0's spare cells. No cell moves and the base layers
+match A0. B0 is made as an ECO on the A0 database, and both revisions are
+delivered.
 
 - In each lane, a thing pixel whose nearest center lies more than 64 pixels
   away (squared distance above 4,096) gets instance 0. The change compares the
@@ -834,10 +835,15 @@ is made as an ECO on the A0 database, and both revisions are delivered.
   five gates beside ``top_regs``, and it reuses the existing clear-on-read
   strobe and the read-data path of bit 7. The new flop joins an existing clock
   leaf and scan chain through metal.
+- In the top, ``pix_tlast`` on the first beat of a claimed pixel frame sets
+  ``STATUS.PIX_FRAMING`` (Telluride-PFU Interface document, section 3.3). The
+  ingress holds that beat's ``pix_tlast`` in ``first_last`` through the claim
+  cycle, so the check is an AND of the claim and ``first_last`` into the set of
+  bit 1, on a few spare gates.
 
-A0 is built so that both changes find their signals in place. ``lane_result``
-loads a pixel's result in the cycle after its last pass, while the
-running-minimum register still holds that pixel's final distance. Loading the
+A0 is built so that the first two changes find their signals in place.
+``lane_result`` loads a pixel's result in the cycle after its last pass, while
+the running-minimum register still holds that pixel's final distance. Loading the
 distance with the result instead would pair pixel p's distance with pixel
 p+1's result. The running-minimum register keeps its full 32 bits, and
 synthesis cannot prune it because the comparator of the running minimum itself
@@ -913,6 +919,9 @@ Level         Register                        Change in B0
                                               ``STATUS`` read and by ``rst_n``
 ``pfu_top``   ``response_data[7]`` of         new input term, ``LIST_FULL`` when
               ``top_regs``                    the read address is ``STATUS``
+``pfu_top``   ``status[1]`` of ``top_regs``   new input term, set in the claim
+                                              cycle of a frame whose first beat
+                                              carries ``pix_tlast``
 ============  ==============================  =====================================
 
 The compare sits inside ``lane_nearest``, so the running-minimum flops keep

@@ -47,7 +47,9 @@ Run                         Case         Checks
 B0 is tested by the same bench with ``eco/pfu_b0_test.patch`` applied. The
 patch gives the model the 4,096 limit of the far-center rule, regenerates the
 expected labels of the cases, and makes every ``STATUS`` check of the A0 runs
-expect ``LIST_FULL`` wherever a full list was loaded since the last read. It
+expect ``LIST_FULL`` wherever a full list was loaded since the last read. The
+``framing`` run gains a fault with ``pix_tlast`` on beat 0 of a claimed frame
+as well as on its last beat, which must set ``PIX_FRAMING``. The patch also
 adds one run, ``b0``, with thing votes at squared distances 4,096, 4,097 and
 69,632 from their nearest center in every lane, lists of 31, 32 and 32 of 40
 entries, and ``LIST_FULL`` across reads, writes and both resets. In that run a

@@ -1,5 +1,5 @@
 # ============================================================================
-# pfu_b0_rtl.patch : B0 RTL, far-center instance and LIST_FULL
+# pfu_b0_rtl.patch : B0 RTL, far-center instance, LIST_FULL, first-beat tlast
 # ============================================================================
 
 --- a/rtl/lane_nearest.sv
@@ -99,6 +99,20 @@
    logic [18:0]       list_mask;
    logic [1:0]        bank_clear;
    logic              load_bank;
+--- a/rtl/top_ingress.sv
++++ b/rtl/top_ingress.sv
+@@ -136,6 +136,11 @@
+           pixel_state_next = PIXEL_IDLE;
+       end
+     endcase
++
++    // A claimed frame's first beat is checked in the claim cycle, since its
++    // tlast is held in first_last. W is at least 8, so tlast there is wrong.
++    if (pixel_state == PIXEL_CLAIM && first_matched && first_last)
++      set_pix_framing = 1'b1;
+   end
+ 
+   always_ff @(posedge clk) begin
 --- a/rtl/top_regs.sv
 +++ b/rtl/top_regs.sv
 @@ -18,6 +18,8 @@

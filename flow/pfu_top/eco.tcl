@@ -48,9 +48,17 @@ if {[llength $lost] > 0} {
   error "ECO: registers lost: $lost"
 }
 
-# LIST_FULL is a new flop, read through bit 7 of the read data
-eco::expect_changes $changed {response_data[7]_reg/D}
+# LIST_FULL is a new flop, read through bit 7 of the read data.
+# PIX_FRAMING also takes the first beat's tlast in the claim cycle.
+set expected {response_data[7]_reg/D u_regs.status[1]_reg/D}
+eco::expect_changes $changed $expected
+foreach key $expected {
+  if {$key ni $changed} {
+    error "ECO: no change found at $key"
+  }
+}
 eco::expect_changes $added {u_regs.list_full_reg/D}
+set list_full_keys [concat [lsearch -all -inline -exact $changed {response_data[7]_reg/D}] $added]
 set changed [concat $changed $added]
 
 # A0's parasitics come ahead of the constraints, as in sign-off, because
@@ -68,6 +76,13 @@ set slacks_a0 [eco::endpoint_slacks $changed]
 # ----------------------------------------------------------------------------
 
 eco::index_signatures a0 [eco::signal_nets]
+
+# The new flop goes by the cones of LIST_FULL alone, because the framing
+# term reads flops of the west column.
+eco::cut_cones a0 b0 $list_full_keys
+eco::choose_cuts
+set flop_point [eco::patch_center]
+
 set gates [eco::make_patch a0 b0 $changed $build_dir/eco]
 
 set pins_a0 {}
@@ -80,7 +95,7 @@ foreach net [[ord::get_db_block] getNets] {
 set eco::touched {}
 eco::free_spares
 dict for {register clock} [eco::new_registers b0 $added] {
-  eco::add_flop $register $clock [eco::patch_center]
+  eco::add_flop $register $clock $flop_point
 }
 eco::write_rows $build_dir/reports/eco.flops.csv \
   {register spare clock_leaf chain place length_a0 length_b0 after before} \
