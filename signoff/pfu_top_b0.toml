@@ -20,13 +20,14 @@ gds   = "build/b0/pfu_top/final.gds"
 # Metal-only change
 # ----------------------------------------------------------------------------
 
-# B0 is A0's routed top with its spares wired in. LIST_FULL takes a spare scan
-# flop, which joins a clk leaf and a scan chain through metal, so the clock
-# tree gains that one sink. Which spare it is follows from the A0 placement.
+# B0 is A0's routed top with its spares wired in. LIST_FULL takes the spare
+# scan flop spare_31_645, the one nearest its logic in A0's placement, which
+# joins a clk leaf and a scan chain through metal, so the clock tree gains
+# that one sink. Every other spare is held like any other cell.
 [frozen]
 start  = "build/pfu_top/final.odb"
 keep   = ["base_layers", "placement", "pins", "outline", "clock_tree"]
-except = ["spare_*"]
+except = ["spare_31_645"]
 reason = "the spare scan flop that holds LIST_FULL joins a clk leaf as a new sink"
 
 # ----------------------------------------------------------------------------

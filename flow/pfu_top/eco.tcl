@@ -122,16 +122,26 @@ set spares [eco::implement_patch $gates]
 # the stage length, so that a hop across a partition, where no spare lies,
 # costs more than the way round it, and each inverter costs one more, an
 # INVx1 two.
-proc chain_spares {source target stage_um} {
+# With WIDEN above 0, only spares whose way from the driver to the far loads
+# is at most WIDEN times three times the direct distance, or that plus
+# 120 um, take part, and no chain, or one that costs more than MAX_COST, is
+# an empty result.
+proc chain_spares {source target stage_um widen {max_cost 0}} {
+  set stage [dbu $stage_um]
+  set direct [eco::distance $source $target]
+  set reach [expr {$widen * max(3 * $direct, $direct + 4 * $stage)}]
   set nodes {}
   foreach master {INVx2_ASAP7_75t_L INVx1_ASAP7_75t_L} {
     if {[info exists eco::free($master)]} {
       foreach inst $eco::free($master) {
-        lappend nodes [list $inst $master [eco::center $inst] [expr {$master eq "INVx1_ASAP7_75t_L" ? 2.0 : 1.0}]]
+        set point [eco::center $inst]
+        if {$widen > 0 && [eco::distance $source $point] + [eco::distance $point $target] > $reach} {
+          continue
+        }
+        lappend nodes [list $inst $master $point [expr {$master eq "INVx1_ASAP7_75t_L" ? 2.0 : 1.0}]]
       }
     }
   }
-  set stage [dbu $stage_um]
   set count [llength $nodes]
   # A state is a node and the parity of the inverters up to it
   set tentative [dict create source,0 0.0]
@@ -160,9 +170,19 @@ proc chain_spares {source target stage_um} {
       }
     }
     set next_parity [expr {1 - $parity}]
+
+    # Spares already on the way to this state, which a chain cannot take twice
+    set behind [dict create $node 1]
+    set back $key
+    while {[dict exists $from $back]} {
+      lassign [dict get $from $back] back_node back_parity
+      dict set behind $back_node 1
+      set back $back_node,$back_parity
+    }
+
     for {set next 0} {$next < $count} {incr next} {
       set next_key $next,$next_parity
-      if {$next eq $node || [dict exists $done $next_key]} {
+      if {[dict exists $behind $next] || [dict exists $done $next_key]} {
         continue
       }
       set hop [eco::distance $point [lindex $nodes $next 2]]
@@ -175,6 +195,9 @@ proc chain_spares {source target stage_um} {
         dict set from $next_key [list $node $parity]
       }
     }
+  }
+  if {($goal eq "" || ($max_cost > 0 && [lindex $goal 0] > $max_cost)) && $widen > 0} {
+    return {}
   }
   if {$goal eq ""} {
     error "ECO: no chain of spare inverters reaches the far loads"
@@ -191,6 +214,9 @@ proc chain_spares {source target stage_um} {
     set key $previous,$previous_parity
   }
   if {[llength [lsort -unique [lmap entry $chain {lindex $entry 0}]]] != [llength $chain]} {
+    if {$widen > 0} {
+      return {}
+    }
     error "ECO: a chain of spare inverters takes one spare twice"
   }
   set inverters {}
@@ -203,7 +229,14 @@ proc chain_spares {source target stage_um} {
   return $inverters
 }
 
-proc repeat_long_wires {pins_a0 limit_um stage_um} {
+# A chain is searched near the direct way first, with the bound doubled
+# once. Unbounded, a 45 um branch in the north channel, whose nearby
+# inverters were in use, went round a lane through 18 inverters and put
+# spares in use among the egress flops, where the router then found no
+# access to a flop's SI pin (DRT-1231). A branch of up to DIRECT_UM takes a
+# chain only where it costs less than the direct wire and two inverters, and
+# is otherwise wired without one.
+proc repeat_long_wires {pins_a0 limit_um stage_um direct_um} {
   set limit [dbu $limit_um]
   set chains {}
   set index 0
@@ -241,7 +274,22 @@ proc repeat_long_wires {pins_a0 limit_um stage_um} {
     }
     set target [eco::centroid [lmap iterm $far {eco::center [$iterm getInst]}]]
     set length_um [expr {[eco::distance $driver_point $target] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    set inverters [chain_spares $driver_point $target $stage_um]
+    if {$length_um <= $direct_um} {
+      set direct_cost [expr {pow($length_um / $stage_um, 4) + 4.0}]
+      set inverters [chain_spares $driver_point $target $stage_um 2 $direct_cost]
+      if {$inverters eq ""} {
+        lappend chains [list [$net getName] [llength $far] [format %.1f $length_um] 0 ""]
+        continue
+      }
+    } else {
+      set inverters [chain_spares $driver_point $target $stage_um 1]
+      if {$inverters eq ""} {
+        set inverters [chain_spares $driver_point $target $stage_um 2]
+      }
+      if {$inverters eq ""} {
+        set inverters [chain_spares $driver_point $target $stage_um 0]
+      }
+    }
     set stages [llength $inverters]
 
     incr index
@@ -264,7 +312,7 @@ proc repeat_long_wires {pins_a0 limit_um stage_um} {
   return $chains
 }
 
-set repeaters [repeat_long_wires $pins_a0 40.0 30.0]
+set repeaters [repeat_long_wires $pins_a0 40.0 30.0 60.0]
 eco::write_rows $build_dir/reports/eco.repeaters.csv {net far_loads distance_um stages inverters} $repeaters
 set spares $eco::used
 eco::write_rows $build_dir/reports/eco.spares.csv {spare master net} $spares
@@ -312,7 +360,7 @@ foreach {name value} [list \
     renamed_registers [llength $renamed] \
     changed_endpoints [llength $changed] \
     spares_used       [expr {[llength $spares] + [llength $eco::flops]}] \
-    repeater_chains   [llength $repeaters] \
+    repeater_chains   [llength [lsearch -all -not -exact -index 3 $repeaters 0]] \
     nets_rerouted     $eco::rerouted \
     nets_released     $eco::released \
     router_violations $violations \
