@@ -122,6 +122,32 @@ set spares [eco::implement_patch $gates]
 # the stage length, so that a hop across a partition, where no spare lies,
 # costs more than the way round it, and each inverter costs one more, an
 # INVx1 two.
+# Wire length between two points, with the way round a partition that lies
+# across the straight path between them, since no top wire crosses one
+set partition_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $partitions} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc wire_distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  set length [eco::distance $a $b]
+  foreach box $::partition_boxes {
+    lassign $box x1 y1 x2 y2
+    if {min($ax, $bx) <= $x1 && max($ax, $bx) >= $x2 && min($ay, $by) > $y1 && max($ay, $by) < $y2} {
+      set length [expr {$length + 2 * min(min($ay, $by) - $y1, $y2 - max($ay, $by))}]
+    }
+    if {min($ay, $by) <= $y1 && max($ay, $by) >= $y2 && min($ax, $bx) > $x1 && max($ax, $bx) < $x2} {
+      set length [expr {$length + 2 * min(min($ax, $bx) - $x1, $x2 - max($ax, $bx))}]
+    }
+  }
+  return $length
+}
+
 # With WIDEN above 0, only spares whose way from the driver to the far loads
 # is at most WIDEN times three times the direct distance, or that plus
 # 120 um, take part, and no chain, or one that costs more than MAX_COST, is
@@ -164,7 +190,7 @@ proc chain_spares {source target stage_um widen {max_cost 0}} {
     lassign [split $key ,] node parity
     set point [expr {$node eq "source" ? $source : [lindex $nodes $node 2]}]
     if {$node ne "source" && $parity == 0} {
-      set final [expr {$cost + pow(double([eco::distance $point $target]) / $stage, 4)}]
+      set final [expr {$cost + pow(double([wire_distance $point $target]) / $stage, 4)}]
       if {$goal eq "" || $final < [lindex $goal 0]} {
         set goal [list $final $node]
       }
@@ -185,7 +211,7 @@ proc chain_spares {source target stage_um widen {max_cost 0}} {
       if {[dict exists $behind $next] || [dict exists $done $next_key]} {
         continue
       }
-      set hop [eco::distance $point [lindex $nodes $next 2]]
+      set hop [wire_distance $point [lindex $nodes $next 2]]
       if {$hop > 4 * $stage} {
         continue
       }
@@ -273,7 +299,7 @@ proc repeat_long_wires {pins_a0 limit_um stage_um direct_um} {
       continue
     }
     set target [eco::centroid [lmap iterm $far {eco::center [$iterm getInst]}]]
-    set length_um [expr {[eco::distance $driver_point $target] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set length_um [expr {[wire_distance $driver_point $target] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
     if {$length_um <= $direct_um} {
       set direct_cost [expr {pow($length_um / $stage_um, 4) + 4.0}]
       set inverters [chain_spares $driver_point $target $stage_um 2 $direct_cost]
