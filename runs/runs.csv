@@ -188,3 +188,21 @@ top-b0-signoff-5,pfu_top,signoff --only slack and electrical of pfu_top_b0 on to
 own-checks-9,all,scripts/flat_timing.sh func and shift on lane-signoff-13 center-signoff-14 top-signoff-9 (PASS; func setup +8.6 ps; hold +3.6 ps at FF),,8.6,0,3.6,,,,,pfu_top-route-19.rst
 own-checks-10,all,scripts/flat_timing.sh func and shift on B0's runs lane-b0-signoff-7 center-signoff-14 top-b0-signoff-5 (PASS; func setup +6.5 ps; hold +3.6 ps at FF),,6.5,0,3.6,,,,,pfu_top-route-19.rst
 release-2,all,make -j 4 release on a clean checkout of 564272d (release 1.1; ALL 23 ITEMS PASS in 316 min; SIGNOFF PASS whole and with --release on pfu_lane pfu_center pfu_top pfu_lane_b0 pfu_top_b0; own checks PASS incl. flat timing on A0 and B0; top: setup +12.8 ps hold +3.6 ps worst slew 272.7 ps; B0 top: +12.2 ps +3.6 ps with 47 spares and 254 nets rerouted),421.20x210.60,12.8,,3.6,0,0,3896.8,17.9,release-2.rst
+b0-bench-1,pfu_top,signoff --only design bench coverage mutants of pfu_top_b0 on B0's RTL with the first-beat framing check (PASS; mutant survivors 2 18 28 101; the new framing fault fails on B0's RTL without the check),,,,,,,,,pfu_top-b0-framing.rst
+lane-route-15,pfu_lane,final (empty build folder on 7dcc955; every file with the MD5 sum of lane-route-14),133.596x87.48,16.2,0,7.8,0,0,4202.1,54.2,pfu_top-b0-framing.rst
+center-route-15,pfu_center,final (empty build folder on 7dcc955; GDS netlist SPEF LEF and Liberty with the MD5 sums of center-route-14; final.odb differs in bytes),83.700x186.84,14.9,0,8.4,0,0,5007.6,52.4,pfu_top-b0-framing.rst
+top-route-23,pfu_top,final (empty build folder on 7dcc955; cts.odb and final.odb with the MD5 sums of top-route-22),421.20x210.60,12.8,0,3.6,0,0,3896.8,17.9,pfu_top-b0-framing.rst
+lane-signoff-14,pfu_lane,signoff whole on lane-route-15 (SIGNOFF PASS),133.596x87.48,16.2,,7.8,0,0,4202.1,54.2,pfu_top-b0-framing.rst
+lane-b0-signoff-8,pfu_lane,signoff whole of pfu_lane_b0 on lane-route-15's B0 ECO (SIGNOFF PASS; B0 tree with the framing patch),133.596x87.48,16.1,,7.8,0,0,4202.1,54.2,pfu_top-b0-framing.rst
+center-signoff-15,pfu_center,signoff whole on center-route-15 (SIGNOFF PASS),83.700x186.84,14.9,,8.4,0,0,5007.6,52.4,pfu_top-b0-framing.rst
+top-signoff-10,pfu_top,signoff whole on top-route-23 (SIGNOFF PASS; 30 passed with lock),421.20x210.60,12.8,,3.6,0,0,3896.8,17.9,pfu_top-b0-framing.rst
+own-checks-11,all,reset check; floorplan and scan check and scan shift on every A0 level and B0's lane; IR split; flat timing func and shift on lane-signoff-14 center-signoff-15 top-signoff-10 (all PASS; setup +8.6 ps; hold +3.6 ps),,8.6,0,3.6,,,,,pfu_top-b0-framing.rst
+top-b0-trial-4,pfu_top,patch and repeater stages of flow/pfu_top/eco.tcl alone on top-route-23 without routing (expected endpoints found; 25 patch gates; chains checked after each change of the search),421.20x210.60,,,,,,,,pfu_top-b0-framing.rst
+top-b0-eco-7,pfu_top,B0 ECO with the framing term on top-route-23 (FAIL: DRT-1231 on u_egress.fifo[1][44]_reg/SI in detailed routing; two branches of 45 and 49 um chained round lane 1 through 16 and 18 inverters),421.20x210.60,,,,,,,,pfu_top-b0-framing.rst
+top-b0-eco-8,pfu_top,B0 ECO with the bounded chain search (0 router violations; 82 spares; 10 chains; 398 nets rerouted),421.20x210.60,,,4.0,0,0,,,pfu_top-b0-framing.rst
+top-b0-signoff-6,pfu_top,signoff whole of pfu_top_b0 on top-b0-eco-8 (stopped before drc: electrical fails on spare_20_404/A2 at 637 ps of slew; frozen equiv slack pass),421.20x210.60,,,,,,,,pfu_top-b0-framing.rst
+top-b0-eco-9,pfu_top,B0 ECO with wire lengths round the partitions (0 router violations; 84 spares; 9 chains; 403 nets rerouted),421.20x210.60,,,4.0,0,0,,,pfu_top-b0-framing.rst
+top-b0-signoff-7,pfu_top,signoff whole of pfu_top_b0 on top-b0-eco-9 (SIGNOFF PASS; frozen with only spare_31_645 excepted; worst slew 286.4 ps),421.20x210.60,0.2,,4.0,0,0,3896.8,17.9,pfu_top-b0-framing.rst
+top-b0-signoff-8,pfu_top,signoff --release of pfu_top_b0 on top-b0-eco-9 (SIGNOFF PASS),421.20x210.60,0.2,,4.0,0,0,3896.8,17.9,pfu_top-b0-framing.rst
+lane-b0-signoff-9,pfu_lane,signoff --release of pfu_lane_b0 (SIGNOFF PASS),133.596x87.48,16.1,,7.8,0,0,4202.1,54.2,pfu_top-b0-framing.rst
+own-checks-12,all,scan shift of B0's top PASS; flat timing func and shift on lane-b0-signoff-8 center-signoff-15 top-b0-signoff-7 (FAIL: func setup -0.1 ps at SS on scan_out[24]; hold +4.0 ps),,-0.1,-0.1,4.0,,,,,pfu_top-b0-framing.rst
