@@ -155,7 +155,7 @@ Flat timing B0, hold FF    +3.6 ps                +4.0 ps
 The top's worst setup path in the view-based run is ``top_rst_n_reg`` to
 ``u_hist.clear_address[0]_reg`` (+0.2 ps), whose reset net feeds the patch
 of bit 1. The ``record`` check passed against runs/signoff.csv, and the
-``pfu_top_b0`` rows were renewed afterwards by ``signoff run --record --only
+``pfu_top_b0`` rows were renewed afterwards (top-b0-signoff-9) by ``signoff run --record --only
 size,slack,power,routing,constrained`` on the same database.
 
 Flat timing (``scripts/flat_timing.sh func shift`` on lane-b0-signoff-8,

@@ -206,3 +206,4 @@ top-b0-signoff-7,pfu_top,signoff whole of pfu_top_b0 on top-b0-eco-9 (SIGNOFF PA
 top-b0-signoff-8,pfu_top,signoff --release of pfu_top_b0 on top-b0-eco-9 (SIGNOFF PASS),421.20x210.60,0.2,,4.0,0,0,3896.8,17.9,pfu_top-b0-framing.rst
 lane-b0-signoff-9,pfu_lane,signoff --release of pfu_lane_b0 (SIGNOFF PASS),133.596x87.48,16.1,,7.8,0,0,4202.1,54.2,pfu_top-b0-framing.rst
 own-checks-12,all,scan shift of B0's top PASS; flat timing func and shift on lane-b0-signoff-8 center-signoff-15 top-b0-signoff-7 (FAIL: func setup -0.1 ps at SS on scan_out[24]; hold +4.0 ps),,-0.1,-0.1,4.0,,,,,pfu_top-b0-framing.rst
+top-b0-signoff-9,pfu_top,signoff --record --only size slack power routing constrained of pfu_top_b0 on top-b0-eco-9 (pfu_top_b0 rows of runs/signoff.csv renewed; setup +0.2 ps; hold +4.0 ps),421.20x210.60,0.2,,4.0,,,,,pfu_top-b0-framing.rst

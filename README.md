@@ -12,7 +12,7 @@ The unit is three hardened levels: the top `pfu_top` (stream ingress, registers,
 
 **A0 is signed off; B0 is not, by 0.1 ps of flat timing.** A0 is release 1.1, commit `564272d`, and its figures below come from that commit's run release-2: one `make -j 4 release` on a clean checkout with an empty build folder and CI's environment (runs/release-2.rst, verdicts in runs/release-2-verdicts.txt). A0 has not changed since.
 
-B0 has changed since release 1.1: `STATUS.PIX_FRAMING` also reports `pix_tlast` on the first beat of a claimed pixel frame (interface document, section 3.3). B0's top was made again by the ECO on A0's database, and the B0 figures below come from the runs on commit `e2d9c46`, in a build folder rebuilt from empty on that commit (runs/pfu_top-b0-framing.rst: ECO run top-b0-eco-9, whole run top-b0-signoff-7).
+B0 has changed since release 1.1: `STATUS.PIX_FRAMING` also reports `pix_tlast` on the first beat of a claimed pixel frame (Telluride-PFU Interface document, section 3.3). B0's top was made again by the ECO on A0's database, and the B0 figures below come from the runs on commit `e2d9c46`, in a build folder rebuilt from empty on that commit (runs/pfu_top-b0-framing.rst: ECO run top-b0-eco-9, whole run top-b0-signoff-7).
 
 - `pfu_lane`, `pfu_center` and `pfu_top` give **SIGNOFF PASS** whole and with `--release` in release-2, and whole again on the rebuilt folder, whose A0 files have the MD5 sums of release-2's (the center's database aside, whose GDS, netlist, SPEF and views are the same). Every own check of A0 passes.
 - `pfu_lane_b0` and `pfu_top_b0` give **SIGNOFF PASS** whole and with `--release` on `e2d9c46`, with `frozen` (only the LIST_FULL flop `spare_31_645` excepted) and `equiv` among the passed checks. Scan shift through B0's chains passes.
