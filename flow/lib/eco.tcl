@@ -1414,7 +1414,7 @@ proc eco::clock_leaves_cache {port} {
 # get their wires back only after it. They must be exactly the nets that the
 # level's own detailed route held so, because the router never judged their
 # wires in A0 and would now meet faults that are A0's.
-proc eco::route_changed {changed drc_report {held_names {}}} {
+proc eco::route_changed {changed drc_report {held_names {}} {margin_um 0.1}} {
   set block [ord::get_db_block]
   set kept_special {}
   foreach name $held_names {
@@ -1439,7 +1439,7 @@ proc eco::route_changed {changed drc_report {held_names {}}} {
   # the nets around every changed pin was tried and left more errors, at the
   # edges of the released area.
   set keep_out {}
-  set margin [dbu 0.1]
+  set margin [dbu $margin_um]
   set cells {}
   foreach inst [used_cells] {
     dict set cells [$inst getName] $inst

@@ -100,6 +100,84 @@ dict for {register clock} [eco::new_registers b0 $added] {
 eco::write_rows $build_dir/reports/eco.flops.csv \
   {register spare clock_leaf chain place length_a0 length_b0 after before} \
   [lmap flop $eco::flops {dict values $flop}]
+
+# ----------------------------------------------------------------------------
+# Spares under A0 wiring
+# ----------------------------------------------------------------------------
+
+# A spare in use is wired on M1 and M2, so every A0 net with M1 or M2 wiring
+# over it is routed again (eco::route_changed). Run top-b0-eco-9 released
+# 255 nets that way, within 0.1 um of the spares, and one of them, rerouted
+# beside a lane's scan-out net, cost that port path 8.9 ps of the 9.9 ps it
+# had in A0. Its only M2 near the spare was a jog 36 nm above the spare's
+# row. Only nets over a spare's own outline are released here, and in a
+# repeater chain such a spare costs four more, as much as a hop of 42 um
+# instead of 30 um. The patch's own gates still take the nearest spare of
+# their kind, to stay beside the registers that they read.
+set release_margin_um 0.0
+
+# Tie nets, the spares' own among them, lie over the spares and carry no
+# timing
+proc tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc covered_spares {margin_um bin_um} {
+  set margin [dbu $margin_um]
+  set bin [dbu $bin_um]
+  set bins {}
+  foreach master [array names eco::free] {
+    foreach inst $eco::free($master) {
+      set box [$inst getBBox]
+      set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      lassign $area x1 y1 x2 y2
+      for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+          dict lappend bins $bx,$by [list $inst $area]
+        }
+      }
+    }
+  }
+
+  set covered {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [tie_net $net]} {
+      continue
+    }
+    foreach shape [eco::wire_shapes $wire] {
+      lassign $shape layer sx1 sy1 sx2 sy2
+      if {$layer ni {M1 M2}} {
+        continue
+      }
+      for {set bx [expr {$sx1 / $bin}]} {$bx <= $sx2 / $bin} {incr bx} {
+        for {set by [expr {$sy1 / $bin}]} {$by <= $sy2 / $bin} {incr by} {
+          if {![dict exists $bins $bx,$by]} {
+            continue
+          }
+          foreach entry [dict get $bins $bx,$by] {
+            lassign $entry inst area
+            lassign $area x1 y1 x2 y2
+            if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+              dict set covered $inst 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return $covered
+}
+
+set covered [covered_spares $release_margin_um 5.0]
+set covered_cost 4.0
+utl::info FLW 56 "[dict size $covered] free spares lie under A0 wiring on M1 or M2"
 set spares [eco::implement_patch $gates]
 
 # ----------------------------------------------------------------------------
@@ -164,7 +242,11 @@ proc chain_spares {source target stage_um widen {max_cost 0}} {
         if {$widen > 0 && [eco::distance $source $point] + [eco::distance $point $target] > $reach} {
           continue
         }
-        lappend nodes [list $inst $master $point [expr {$master eq "INVx1_ASAP7_75t_L" ? 2.0 : 1.0}]]
+        set weight [expr {$master eq "INVx1_ASAP7_75t_L" ? 2.0 : 1.0}]
+        if {[dict exists $::covered $inst]} {
+          set weight [expr {$weight + $::covered_cost}]
+        }
+        lappend nodes [list $inst $master $point $weight]
       }
     }
   }
@@ -365,7 +447,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-set violations [eco::route_changed $eco::touched $build_dir/reports/eco.drc.rpt $list_nets]
+set violations [eco::route_changed $eco::touched $build_dir/reports/eco.drc.rpt $list_nets $release_margin_um]
 set antenna_nets [check_antennas -report_file $build_dir/reports/eco.antenna.rpt]
 check_placement
 
