@@ -65,11 +65,11 @@ pfu_top_b0,die_area_um2,88704.7
 pfu_top_b0,die_aspect,2
 pfu_top_b0,excepted_endpoints,324
 pfu_top_b0,exceptions,12
-pfu_top_b0,hold_slack_ns,0.003959
+pfu_top_b0,hold_slack_ns,0.004114
 pfu_top_b0,max_delays_ns,1.111
 pfu_top_b0,period_ns,1.111
-pfu_top_b0,power_mw,160.399
-pfu_top_b0,setup_slack_ns,0.000243
+pfu_top_b0,power_mw,160.402
+pfu_top_b0,setup_slack_ns,0.002651
 pfu_top_b0,synth_cells,16299
 pfu_top_b0,timed_endpoints,24714
-pfu_top_b0,wire_length_um,474364
+pfu_top_b0,wire_length_um,474450
