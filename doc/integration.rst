@@ -346,8 +346,10 @@ B0 keeps A0's outline, pins, placement and every layer below M1. No cell is
 moved or removed. The change lies in the metal and via layers, on spare cells
 joined through metal. At the top, a new wire that would run more than 40 um
 from its driver passes through a chain of spare inverters, except a branch of
-up to 60 um without free inverters near its way, which is wired directly. The
-new ``LIST_FULL`` flop is the spare scan flop ``spare_31_645`` on an existing
+up to 60 um without free inverters near its way, which is wired directly.
+Besides the nets that the change connects, only the A0 nets with M1 or M2
+wiring over a spare in use (in the lane, within 0.1 um of it) are routed
+again, and every other A0 net keeps its wiring. The new ``LIST_FULL`` flop is the spare scan flop ``spare_31_645`` on an existing
 ``clk`` leaf and on one of the top's ``clk`` chains, which is then one flop
 longer. Chain 7 is not touched. The SoC's floorplan and pin routing therefore
 serve both revisions, while each revision has its own GDS, netlist, SPEF and
@@ -400,12 +402,10 @@ revisions of every level and the hand-off folder, and gave SIGNOFF PASS in
 the whole run and with ``--release`` for ``pfu_lane``, ``pfu_center`` and
 ``pfu_top``, and every own check passed (``runs/release-2.rst``). B0, with
 the first-beat framing check of section 8, was judged on commit
-``e2d9c46``: ``pfu_lane_b0`` and ``pfu_top_b0`` give SIGNOFF PASS in the
-whole run and with ``--release``, and scan shift passes
-(``runs/pfu_top-b0-framing.rst``). Flat timing across B0's levels misses
-setup by 0.1 ps at SS in ``func`` on one path, from lane 1's scan chain to
-the port ``scan_out[24]``, so B0 is not signed off. That item stands in
-``signoff/pending``, and shift mode and hold pass.
+``bf18917``: ``pfu_lane_b0`` and ``pfu_top_b0`` give SIGNOFF PASS in the
+whole run and with ``--release``, and scan shift and flat timing across
+B0's levels pass (``runs/pfu_top-b0-framing.rst``). No item stands in
+``signoff/pending``.
 
 The limits below hold for the hand-off as built.
 

@@ -1,5 +1,5 @@
-Runs top-b0-eco-7 to -9: PIX_FRAMING on the first beat in B0
-============================================================
+Runs top-b0-eco-7 to -10: PIX_FRAMING on the first beat in B0
+=============================================================
 
 1. Cause
 --------
@@ -176,15 +176,103 @@ channel east of the center, has M2 wiring over ``spare_27_567``, an inverter
 of the 14-stage chain of ``eco_net_8``, so it was routed again, beside
 ``net6930``. Its coupling to ``net6930`` rose from 0 to 3.2 fF at SS
 (2.3 to 5.4 fF in all), and the stage from ``place6930`` to ``place6929``
-from 53.3 to 62.2 ps. The item stands in signoff/pending. A chain search
-that charges each spare for the A0 nets whose M1 and M2 wiring lies over it
-would keep such nets in place. It needs another ECO and sign-off run, which
-was not made.
+from 53.3 to 62.2 ps. Section 7 gives the change that followed.
 
-7. Not run
+7. Nets released round spares (top-b0-eco-10)
+---------------------------------------------
+
+The ECO routes again every A0 net whose M1 or M2 wiring lies over a spare in
+use, since held there it left shorts at the spare's new pins. In
+top-b0-eco-9 that test took the spare's outline plus 0.1 um on every side,
+and released 255 nets. ``net7239`` has no wiring over ``spare_27_567``
+itself. Its nearest shapes are an M2 jog and its via 31 to 54 nm above the
+spare's row, in the next row, and an M3 wire, which the test does not count.
+
+A chain search that charged each free inverter four more for every A0 net
+over it, in a run without routing, still took ``spare_27_567``: with the
+0.1 um margin every spare lay under its own tie net, and 816 of the free
+spares under other wiring as well, so the charge hardly told them apart.
+
+The top's ECO now releases only the nets over a used spare's own outline
+(``eco::route_changed`` takes the margin as an argument, and the lane keeps
+0.1 um), and the repeater search charges four more, the cost of a 42 um hop
+instead of 30 um, for a free inverter under A0 wiring on M1 or M2, tie nets
+aside. Two trials on the same A0 database told the two parts apart, judged
+by a view-based timing run of each routed result against A0's:
+
+=================  ======  ======  ========  ========  ======  ============  ===============
+Run                Margin  Charge  Released  Rerouted  Spares  scan_out[24]  Endpoints worse
+                                                                             by over 1 ps
+=================  ======  ======  ========  ========  ======  ============  ===============
+A0 (top-route-23)                                               +12.0 ps
+top-b0-eco-9       0.1 um  none    255       403       84      +2.3 ps       2,621
+top-b0-trial-6     0       none    136       284       84      +10.0 ps      2,357
+top-b0-trial-5     0       4       110       249       76      +9.4 ps       1,108
+=================  ======  ======  ========  ========  ======  ============  ===============
+
+Both trials routed with no violation. Trial 5, with fewer nets disturbed, is
+the committed script (``bf18917``), and ``make b0`` on that commit built it
+again as top-b0-eco-10, with the same database MD5 sum (``04ae8028``). B0's
+lane ECO ran again, because its script library changed, and gave the same
+database. The eco-10 summary::
+
+   [INFO FLW-0056] 681 free spares lie under A0 wiring on M1 or M2
+   [INFO FLW-0041] 249 nets routed (110 of them crossing spares in use), 30010 nets held
+   spares_used              76
+   repeater_chains          9
+   router_violations        0
+
+   endpoint                 A0 setup SS  A0 hold FF  B0 setup SS  B0 hold FF
+   response_data[7]_reg/D   368.3 ps     29.4 ps     272.8 ps     40.1 ps
+   u_regs.status[1]_reg/D   232.3 ps     42.3 ps     166.6 ps     47.7 ps
+   u_regs.list_full_reg/D   (new)                    345.4 ps     56.9 ps
+
+The chains of ``eco_net_6`` and ``eco_net_8`` now take 12 inverters each
+instead of 14, and neither takes ``spare_27_567``. ``LIST_FULL`` keeps
+``spare_31_645`` on the same leaf and chain place.
+
+Sign-off on commit ``bf18917`` (same build folder, items run one by one
+with ``signoff.mk``'s commands):
+
+=========================  =====================  =====================
+Item                       top-b0-eco-9           top-b0-eco-10
+=========================  =====================  =====================
+pfu_top_b0 whole           PASS                   PASS (top-b0-signoff-10)
+pfu_top_b0 ``--release``   PASS                   PASS (top-b0-signoff-11)
+Top setup SS, hold FF      +0.2 ps, +4.0 ps       +2.7 ps, +4.1 ps
+Worst slew                 286.4 ps               304.5 ps (``spare_23_476/A``)
+Frozen                     pass, 1 excepted       pass, 0 changes beside the exception
+Power, IR drop             160.4 mW, 0.88%        160.4 mW, 0.88% (estimates)
+Scan shift, top B0         PASS                   PASS (own-checks-13)
+Flat timing B0, func SS    **-0.1 ps**            +2.7 ps (own-checks-13)
+Flat timing B0, hold FF    +4.0 ps                +4.1 ps
+=========================  =====================  =====================
+
+Flat timing (``scripts/flat_timing.sh func shift`` on lane-b0-signoff-8,
+center-signoff-15 and top-b0-signoff-10)::
+
+   mode   corner    setup WNS    setup TNS  failing     hold WNS     hold TNS  failing
+   func   slow            2.7          0.0        0          9.4          0.0        0
+   func   fast          173.2          0.0        0          4.1          0.0        0
+   shift  slow          822.8          0.0        0          9.4          0.0        0
+   shift  fast          960.0          0.0        0          4.1          0.0        0
+   FLAT TIMING PASS
+
+The port ``scan_out[24]`` now has +7.4 ps flat (+9.9 ps in A0). The worst
+setup path, flat and view-based alike, is ``top_rst_n_reg`` to
+``u_hist.clear_address[0]_reg`` at +2.7 ps (+32.3 ps in A0). The patch of
+``STATUS`` bit 1 reads the reset at ``top_rst_n_reg``'s own output net,
+which the cut chose as the copy nearest the patch, and the branch to the
+AOI gate ``spare_20_403`` raised that net from 5.5 to 8.7 fF at SS. A
+buffered copy of the reset would spare that path; the cut's choice was left
+as it is. The ``pfu_top_b0`` rows of runs/signoff.csv were renewed by
+``signoff run --record --only size,slack,power,routing,constrained`` on
+this database (top-b0-signoff-12), and signoff/pending is empty.
+
+8. Not run
 ----------
 
-A0's ``--release`` runs and the center's runs were not repeated on the
-rebuilt folder beyond the whole runs above. No ``make release`` was run on
-``e2d9c46``; the items were run one by one on the rebuilt folder with the
-commands that ``signoff.mk`` gives them.
+The B0 lane's sign-off runs were not repeated after its database came out
+the same. The runs of section 7 were made one by one on the build folder;
+the single ``make release`` over every level is recorded in
+runs/release-3.rst.

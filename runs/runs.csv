@@ -207,3 +207,10 @@ top-b0-signoff-8,pfu_top,signoff --release of pfu_top_b0 on top-b0-eco-9 (SIGNOF
 lane-b0-signoff-9,pfu_lane,signoff --release of pfu_lane_b0 (SIGNOFF PASS),133.596x87.48,16.1,,7.8,0,0,4202.1,54.2,pfu_top-b0-framing.rst
 own-checks-12,all,scan shift of B0's top PASS; flat timing func and shift on lane-b0-signoff-8 center-signoff-15 top-b0-signoff-7 (FAIL: func setup -0.1 ps at SS on scan_out[24]; hold +4.0 ps),,-0.1,-0.1,4.0,,,,,pfu_top-b0-framing.rst
 top-b0-signoff-9,pfu_top,signoff --record --only size slack power routing constrained of pfu_top_b0 on top-b0-eco-9 (pfu_top_b0 rows of runs/signoff.csv renewed; setup +0.2 ps; hold +4.0 ps),421.20x210.60,0.2,,4.0,,,,,pfu_top-b0-framing.rst
+top-b0-trial-6,pfu_top,B0 ECO on top-route-23 releasing only nets over a used spare's outline (0 router violations; 84 spares; 9 chains; 284 nets rerouted; 136 released; view-based scan_out[24] +10.0 ps),421.20x210.60,,,4.5,0,0,,,pfu_top-b0-framing.rst
+top-b0-trial-5,pfu_top,B0 ECO on top-route-23 releasing only nets over a used spare's outline and charging chains for spares under A0 wiring (0 router violations; 76 spares; 9 chains; 249 nets rerouted; 110 released; view-based scan_out[24] +9.4 ps),421.20x210.60,,,4.1,0,0,,,pfu_top-b0-framing.rst
+top-b0-eco-10,pfu_top,B0 ECO of make b0 on bf18917 (same database as top-b0-trial-5; 0 router violations; 76 spares; 9 chains; 249 nets rerouted),421.20x210.60,,,4.1,0,0,,,pfu_top-b0-framing.rst
+top-b0-signoff-10,pfu_top,signoff whole of pfu_top_b0 on top-b0-eco-10 (SIGNOFF PASS; frozen with only spare_31_645 excepted; worst slew 304.5 ps),421.20x210.60,2.7,,4.1,0,0,3896.8,17.9,pfu_top-b0-framing.rst
+top-b0-signoff-11,pfu_top,signoff --release of pfu_top_b0 on top-b0-eco-10 (SIGNOFF PASS),421.20x210.60,2.7,,4.1,0,0,3896.8,17.9,pfu_top-b0-framing.rst
+own-checks-13,all,scan shift of B0's top PASS; flat timing func and shift on lane-b0-signoff-8 center-signoff-15 top-b0-signoff-10 (PASS; func setup +2.7 ps at SS; scan_out[24] +7.4 ps; hold +4.1 ps),,2.7,0,4.1,,,,,pfu_top-b0-framing.rst
+top-b0-signoff-12,pfu_top,signoff --record --only size slack power routing constrained of pfu_top_b0 on top-b0-eco-10 (pfu_top_b0 rows of runs/signoff.csv renewed; setup +2.7 ps; hold +4.1 ps),421.20x210.60,2.7,,4.1,,,,,pfu_top-b0-framing.rst
