@@ -401,11 +401,13 @@ release`` on a clean checkout with an empty build folder, built both
 revisions of every level and the hand-off folder, and gave SIGNOFF PASS in
 the whole run and with ``--release`` for ``pfu_lane``, ``pfu_center`` and
 ``pfu_top``, and every own check passed (``runs/release-2.rst``). B0, with
-the first-beat framing check of section 8, was judged on commit
-``bf18917``: ``pfu_lane_b0`` and ``pfu_top_b0`` give SIGNOFF PASS in the
-whole run and with ``--release``, and scan shift and flat timing across
-B0's levels pass (``runs/pfu_top-b0-framing.rst``). No item stands in
-``signoff/pending``.
+the first-beat framing check of section 8, was made again by the ECO on
+commit ``bf18917`` (``runs/pfu_top-b0-framing.rst``). Run release-3, one
+``make -j 4 release`` on commit ``b21c14e`` in a build folder that stages
+had already filled, judged both revisions together: all five
+configurations give SIGNOFF PASS in the whole run and with ``--release``,
+and every own check passes, B0's flat timing included
+(``runs/release-3.rst``). No item stands in ``signoff/pending``.
 
 The limits below hold for the hand-off as built.
 

@@ -214,3 +214,4 @@ top-b0-signoff-10,pfu_top,signoff whole of pfu_top_b0 on top-b0-eco-10 (SIGNOFF 
 top-b0-signoff-11,pfu_top,signoff --release of pfu_top_b0 on top-b0-eco-10 (SIGNOFF PASS),421.20x210.60,2.7,,4.1,0,0,3896.8,17.9,pfu_top-b0-framing.rst
 own-checks-13,all,scan shift of B0's top PASS; flat timing func and shift on lane-b0-signoff-8 center-signoff-15 top-b0-signoff-10 (PASS; func setup +2.7 ps at SS; scan_out[24] +7.4 ps; hold +4.1 ps),,2.7,0,4.1,,,,,pfu_top-b0-framing.rst
 top-b0-signoff-12,pfu_top,signoff --record --only size slack power routing constrained of pfu_top_b0 on top-b0-eco-10 (pfu_top_b0 rows of runs/signoff.csv renewed; setup +2.7 ps; hold +4.1 ps),421.20x210.60,2.7,,4.1,,,,,pfu_top-b0-framing.rst
+release-3,all,make -j 4 release on b21c14e in the kept build folder (no stage rebuilt; ALL 23 ITEMS PASS in 77 min; SIGNOFF PASS whole and with --release on pfu_lane pfu_center pfu_top pfu_lane_b0 pfu_top_b0; own checks PASS incl. flat timing on A0 and B0; A0 figures as release-2; B0 top: setup +2.7 ps hold +4.1 ps worst slew 304.5 ps with 76 spares and 249 nets rerouted),421.20x210.60,12.8,,3.6,0,0,3896.8,17.9,release-3.rst

@@ -12,11 +12,11 @@ The unit is three hardened levels: the top `pfu_top` (stream ingress, registers,
 
 **A0 and B0 are signed off.** A0 is release 1.1, commit `564272d`, and its figures below come from that commit's run release-2: one `make -j 4 release` on a clean checkout with an empty build folder and CI's environment (runs/release-2.rst, verdicts in runs/release-2-verdicts.txt). A0 has not changed since.
 
-B0 has changed since release 1.1: `STATUS.PIX_FRAMING` also reports `pix_tlast` on the first beat of a claimed pixel frame (Telluride-PFU Interface document, section 3.3). B0's top was made again by the ECO on A0's database, and the B0 figures below come from the runs on commit `bf18917`, in a build folder rebuilt from empty on `7dcc955` and kept since (runs/pfu_top-b0-framing.rst: ECO run top-b0-eco-10, whole run top-b0-signoff-10).
+B0 has changed since release 1.1: `STATUS.PIX_FRAMING` also reports `pix_tlast` on the first beat of a claimed pixel frame (Telluride-PFU Interface document, section 3.3). B0's top was made again by the ECO on A0's database (runs/pfu_top-b0-framing.rst, ECO run top-b0-eco-10), and the B0 figures below come from run release-3: one `make -j 4 release` on commit `b21c14e` in CI's environment, in a build folder rebuilt from empty on `7dcc955`, with B0 made again by `make b0` on `bf18917` (runs/release-3.rst, verdicts in runs/release-3-verdicts.txt).
 
-- `pfu_lane`, `pfu_center` and `pfu_top` give **SIGNOFF PASS** whole and with `--release` in release-2, and whole again on the rebuilt folder, whose A0 files have the MD5 sums of release-2's (the center's database aside, whose GDS, netlist, SPEF and views are the same). Every own check of A0 passes.
-- `pfu_lane_b0` and `pfu_top_b0` give **SIGNOFF PASS** whole and with `--release`, with `frozen` (only the LIST_FULL flop `spare_31_645` excepted) and `equiv` among the passed checks. Scan shift through B0's chains and flat timing across B0's levels pass (setup +2.7 ps at SS, hold +4.1 ps at FF). `signoff/pending` is empty.
-- The hand-off folder of both revisions is built by `make handoff` (33 files each, listed in its `manifest.sha256`, which `sha256sum -c` checks); B0's was rebuilt on `bf18917`.
+- Release-3 ended `ALL 23 ITEMS PASS`: `pfu_lane`, `pfu_center`, `pfu_top`, `pfu_lane_b0` and `pfu_top_b0` give **SIGNOFF PASS** whole and with `--release`, and every own check of both revisions passes. A0's figures equal release-2's.
+- B0's runs pass `frozen` (only the LIST_FULL flop `spare_31_645` excepted) and `equiv`. Scan shift through B0's chains and flat timing across B0's levels pass (setup +2.7 ps at SS, hold +4.1 ps at FF). `signoff/pending` is empty.
+- The hand-off folder of both revisions is built by `make handoff` (33 files each, listed in its `manifest.sha256`, which `sha256sum -c` checks); release-3 built it again.
 
 Figures come from the runs of release-2 that the table names (`build/signoff/LEVEL-full` of that run). The sign-off runs use parasitics extracted from the routed layout, 5% OCV and both modes (func and shift) at SS, TT and FF. Figures that depend on the memories rest on their typical-only views and are estimates.
 
@@ -40,19 +40,19 @@ Figures come from the runs of release-2 that the table names (`build/signoff/LEV
 | Scan | every flop on a chain, at most 1,000 a chain, shift through every chain | 8 chains, longest 506, shift pass | 8 chains, longest 785, shift pass | 8 chains, longest 574, shift pass | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
 | Flat timing | setup and hold >= 0 across the hierarchy | | | setup +8.6 ps at SS, hold +3.6 ps at FF, both modes | `scripts/flat_timing.sh` (items flat-timing-func, -shift) |
 
-The table below gives B0's figures where they differ from A0's, from the runs on commit `bf18917`.
+The table below gives B0's figures where they differ from A0's, from run release-3 on commit `b21c14e` (the ECO from `make b0` on `bf18917`).
 
 | Target | Required | Lane B0 | Top B0 | Run |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | PASS, PASS with `--release` | PASS, PASS with `--release` | lane-b0-signoff-8 and -9, top-b0-signoff-10 and -11 |
+| Whole sign-off | SIGNOFF PASS | PASS, PASS with `--release` | PASS, PASS with `--release` | release-3: signoff-LEVEL_b0, release-LEVEL_b0 |
 | Setup at SS, hold at FF | >= 0 | +16.1 ps, +7.8 ps | +2.7 ps, +4.1 ps | same |
 | Base layers, placement, pins, outline and clock tree as A0 | `frozen` passes | pass, nothing excepted | pass, only the LIST_FULL flop `spare_31_645` excepted (its new clock sink) | same |
 | Equivalence to the B0 netlist | `equiv` passes | pass | pass | same |
 | Slew | 320 ps | pass | pass, worst 304.5 ps (`spare_23_476/A`) | same |
 | Spares used | from A0's spares only | 72 | 76 (the new flop and 75 gates and inverters, 9 of them chains of spare inverters as repeaters); 249 nets rerouted | top-b0-eco-10 |
-| Power, IR drop | reported, 2% at the top | | 160.4 mW (estimate), 0.88% (estimate) | top-b0-signoff-10 |
+| Power, IR drop | reported, 2% at the top | | 160.4 mW (estimate), 0.88% (estimate) | release-3 |
 | Scan shift | every chain | pass | pass | `scripts/scan_shift.sh` (items scan-shift-LEVEL_b0) |
-| Flat timing | setup and hold >= 0 | | setup +2.7 ps at SS, hold +4.1 ps at FF, both modes | `scripts/flat_timing.sh` (item flat-timing-b0, run own-checks-13) |
+| Flat timing | setup and hold >= 0 | | setup +2.7 ps at SS, hold +4.1 ps at FF, both modes | `scripts/flat_timing.sh` (item flat-timing-b0 of release-3) |
 
 Open: nothing of the sign-off or the own checks. B0's top keeps little setup margin: its worst path, flat and view-based, is the reset from `top_rst_n_reg` to `u_hist.clear_address[0]_reg` (+2.7 ps, +32.3 ps in A0), because the ECO's patch reads the reset at that flop's own output net. The partitions' timing views carry no derate and fold each input's path into a fixed arc for a step at the pin, so the view-based top is optimistic on port paths into a partition; flat timing was up to 53 ps worse than the view-based top on a port group's worst path on release-1's databases (runs/pfu_top-route-19.rst, section 3), and it is flat timing that judges those paths. The comparison was not repeated on release-2's databases. In release-2 the items of A0's top waited for B0's top ECO, because the top's chain writes its state only at its end (runs/release-2.rst, section 5).
 
