@@ -100,7 +100,8 @@ height from ``SIZE[hm_tid]`` and the threshold from ``THRESHOLD``. The values
 are those before any register write landing in the same cycle. They stay with
 the frame until its labels have left. ``hm_tid`` of the later beats is not
 used. The unit takes one heatmap beat every two cycles on average, and up to
-six in consecutive cycles when its buffers are empty.
+six in consecutive cycles when its buffers are empty. Beats that it drops
+(below) are taken at up to one a cycle and are not counted in these figures.
 
 The frame ends at its beat W x H / 8, whatever ``hm_tlast`` says. The framing
 errors below set ``STATUS.HM_FRAMING``:
